@@ -316,8 +316,9 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - Access
    * - 0x00
      - ``ID``
-     - [31:16] 0x5653, [15:8] ``MAX_DISP``, [7:0] 0x01
-     - 0x56533001 at ``MAX_DISP`` 48
+     - [31:16] 0x5653, [15:8] ``MAX_DISP``, [7:0] revision: 0x01 in the base and final
+       revisions, 0x02 in the ECO revision
+     - 0x56534001 at ``MAX_DISP`` 64 (ECO revision 0x56534002)
      - RO
    * - 0x01
      - ``COMMIT``
@@ -354,6 +355,12 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - [9:0] rows of dropping before an eof is taken as lost. 0 acts as 1.
      - 360 (0x168)
      - RW, staging
+   * - 0x08
+     - ``FILL_LIMIT``
+     - ECO revision only. [5:0] longest run of holes along a row that is filled. 0 turns
+       filling off, and 33 to 63 act as 32.
+     - 32 (0x20)
+     - RW, staging
    * - 0x10
      - ``STATUS``
      - [0] ``EOL_ERR_L``, [1] ``EOL_ERR_R``, [2] ``EARLY_EOF_L``, [3] ``EARLY_EOF_R``,
@@ -377,8 +384,9 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - 0
      - RO
 
-A read of 0x02 to 0x07 returns the staging value as written, so ``DROP_ROWS`` written as
-0 reads 0. The staging set reaches the pixels only through a commit, as given in
+A read of 0x02 to 0x07, and of 0x08 in the ECO revision, returns the staging value as
+written, so ``DROP_ROWS`` written as 0 reads 0 and ``FILL_LIMIT`` written as 63 reads 63. In
+the base and final revisions 0x08 is unused. The staging set reaches the pixels only through a commit, as given in
 `Registers and the frame`_. The counters are 32 bits wide and wrap to 0. Every register
 returns to its reset value at a core reset. The port reset changes no register.
 
@@ -424,7 +432,8 @@ Registers and the frame
    * - Frame f+1 starts while the tail row of frame f is still running (the tail overlaps
        row 0 of f+1).
      - The tail row of f is warped and blended with frame f's factors, weight and blend
-       threshold. Row 0 of f+1 is marked with frame f+1's boundary threshold.
+       threshold, and filled with frame f's ``FILL_LIMIT``. Row 0 of f+1 is marked with
+       frame f+1's boundary threshold and filled with f+1's limit.
    * - No frame follows a commit.
      - ``COMMIT`` stays pending.
 
@@ -637,6 +646,32 @@ For example, holes on columns 5 to 7 give pair (4, 5) the chroma of pixel 4 and 
 ``out_y`` and ``out_hole`` stay per pixel. In the final revision a filled pixel is no
 longer a hole, and a filled pixel whose partner is covered keeps the chroma that its pair
 has here.
+
+Fill limit
+----------
+
+In the ECO revision each frame fills its runs of holes up to its own ``FILL_LIMIT``, the
+value committed for it, taken as L = min(``FILL_LIMIT``, 32). A run of at most L holes with
+a border is filled by the rule of the final revision (*Romansh-VSE specification*, section
+"Final revision"). A longer run is sent as holes, and with L = 0 no pixel is filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``FILL_LIMIT`` is 32, its reset value.
+     - The output is that of the final revision of release 1.0, cycle for cycle.
+   * - ``FILL_LIMIT`` is 0.
+     - Every hole leaves with ``out_hole`` set and the pixel sequence is that of the base
+       revision. ``HOLE_COUNT`` counts every hole.
+   * - A run has exactly L holes, or L + 1.
+     - The first is filled, the second is sent as holes.
+   * - A run of at most L holes starts at column 0 or ends at column 1279.
+     - It is filled from its only border, as in the final revision.
+   * - ``FILL_LIMIT`` is 33 to 63.
+     - As 32. A read returns the value as written.
 
 Inside the datapath
 -------------------

@@ -437,6 +437,13 @@ with their frame through the pipeline.
 So the stored rows of frame f, the tail row included, are warped and blended with frame
 f's settings even while frame f+1 is already being written with its own.
 
+The ECO revision adds ``FILL_LIMIT`` to the staging, live and stored sets. The filler sits
+after the blender, where no ``first`` tag arrives, so it keeps its own copy and loads it from
+``F_stored`` with the first valid pixel after an eof (or after the core reset). That pixel
+is the first of its frame, and ``F_stored`` already holds that frame's set, because its
+stored read of row 0 came first. Every run of frame f, the tail row included, is therefore
+judged with frame f's limit.
+
 A core reset returns the staging set, ``F_live``, ``F_stored`` and every copy to the
 reset values of the register map. The register map and the exact outcome of a commit near
 a frame start are given in *Romansh-VSE interface*, sections "Register map" and
@@ -985,3 +992,96 @@ Its budget is 8% of the base cell area, and the final RTL is synthesized before 
 freeze to confirm it. Both revisions use the same floorplan script, so every pin and macro
 keeps its coordinates, and the two layouts are compared by a script of the project. The
 final revision has the same targets and is signed off in the same outline.
+
+ECO revision
+============
+
+Release 1.1 adds a programmable fill limit to the final revision as a functional ECO on its
+routed layout. The register ``FILL_LIMIT`` (0x08) sets L = min(``FILL_LIMIT``, 32) for each
+frame, and the fill rule above changes in its second step only: a run longer than L, or any
+run when L = 0, is left as it is. At the reset value 32 the rule is that of the final
+revision. ``ID`` [7:0] reads 0x02. The register and its outcomes are given in
+*Romansh-VSE interface*, sections "Register map" and "Fill limit".
+
+Logic
+-----
+
+The change is kept in two new units, so that release 1.0's units keep their logic and the
+patch meets it at few nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Contents
+   * - ``vse_fill_limit_regs`` (in ``vse_regs``)
+     - Staging, live and stored copies of ``FILL_LIMIT`` (6 bits each), loaded by the
+       register write, the commit at the frame start and the stored start. It also sets the
+       low byte of the read data for 0x00 (the revision) and 0x08, and passes the register
+       file's byte through for every other address.
+   * - ``vse_fill_limit`` (in ``vse_hole_fill``, on the filler's gated clock)
+     - The filler's copy of the limit and a flag for a frame's first pixel. It takes the run
+       counter's next value and replaces it with 33, the value of a run too long to fill,
+       once it exceeds the limit of the pixel's frame.
+
+Layout change
+-------------
+
+The ECO starts from the final revision's routed database and keeps its outline, pins, macros,
+power grid and every placed cell. The patched RTL is synthesized with the same script, and
+the change is found by comparing that netlist with the routed one register by register. Both
+are simulated from the same random register and input values, so that every net gets a
+signature of its function. A register whose next-state signature differs, and every new
+register, is an end point of the change. The new cells are the patched netlist's cells in the
+fan-in of those end points, back to nets that already exist in the routed netlist with the
+same signature. Those nets are tapped, and nothing else of the start is rebuilt. The
+equivalence check of the result with the patched netlist is the proof that the signatures
+only point to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - Changed registers
+     - ``u_fill.run_length[5:0]``, whose D inputs move from the run counter's logic to the
+       new unit, and the read data hold ``u_crossing.u_core.rdata_hold`` bits whose value
+       changes for 0x00 and 0x08 (at most [7:0]).
+   * - New registers
+     - 18 in ``u_regs.u_fill_limit`` on ``clk`` and 7 in ``u_fill.u_limit`` on the filler's
+       gated clock, 25 in all, each a scan flop.
+   * - Cut nets
+     - The six nets into the run counter's D inputs, and the read data's low byte where it
+       enters the hold. Every other start net keeps its wires unless the router must move
+       it to reach a new pin.
+   * - Taps
+     - The write strobe, the access address and data holds, the commit load, the stored
+       start, the core reset, the filler's ``held_valid`` and ``held_eof`` and the run
+       counter's old next value.
+   * - Placement
+     - New cells go to free sites near the pins they connect to: the register unit beside
+       ``u_regs`` (x 560 to 750 um, y 590 to 820 um) and the filler unit beside the run
+       counter (x 1,230 to 1,270 um, y 600 to 630 um). Start cells are locked while the new
+       ones are legalized, and a new cell far from its fan-in or fan-out is moved to better
+       free sites by the script.
+   * - Clock
+     - Each new register joins the existing clock leaf net nearest to it among those of its
+       own clock: a leaf of ``clk`` that drives ``u_regs`` registers, or a leaf of a copy of
+       the filler's step gate. No clock buffer is added.
+   * - Scan
+     - The new registers join the chain that passes nearest, between two consecutive
+       flops, so that chain grows by their number. Its scan-in and scan-out stay at their
+       pins.
+   * - Routing
+     - Incremental global route, then detailed route of the new and cut nets. Antenna and
+       slew misses on those nets are mended at their cause by the script (a diode at the
+       gate or a buffer at the driver), with no change of the router's antenna margin.
+       Hold and slew are repaired on the changed nets only, then fill is inserted and DEF
+       and GDS are written.
+
+The ECO revision has its own sign-off configuration with a ``[frozen]`` table whose start is
+that database: pins, pin order and outline kept, no start cell moved, cells removed only
+where the patch removes them, and cells added within a bound taken from the patched
+synthesis.
