@@ -36,7 +36,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(filter-out scripts/cell_counts.py scripts/stream_gds.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
                $(SDC) tools/tools.mk
 
-.PHONY: layout_final
+.PHONY: layout_final eco_src synth_eco bench_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
 .PHONY: scan_shift_bad reset_x_bad clock_latency_bad utilization_bad compare_revisions compare_revisions_bad
@@ -103,6 +103,35 @@ SYNTH_FINAL_DIR := build/synth_final
 synth_final:
 	$(MAKE) synth SYNTH_DIR=$(SYNTH_FINAL_DIR) RTL="$(RTL_FINAL)"
 	python3 scripts/outline.py $(SYNTH_FINAL_DIR)/$(TOP).v | tee $(SYNTH_FINAL_DIR)/outline.txt
+
+# ECO revision of the final one
+# The patches in eco/ are applied to a copy of the RTL and the bench, so that release 1.0's files
+# stay as they are. The ECO netlist is synthesized from the patched copy with the same script.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RTL_ECO := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP)_eco.json"))["files"]))')
+ECO_VARIANT := -D suffix=-eco -D design=designs/$(TOP)_eco.json -D synth=build/synth_eco -D flow=build/flow_eco
+SYNTH_ECO_DIR := build/synth_eco
+
+$(STAMPS)/eco_src: $(wildcard rtl/*.sv rtl_final/*.sv tests/tb/*.sv) $(ECO_PATCHES) FORCE
+	$(call stamp)
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl rtl_final $(ECO_SRC)/
+	cp -r tests/tb $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward < $$patch; done
+	touch $@
+
+eco_src: $(ECO_SRC)/applied
+
+synth_eco: eco_src
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_ECO_DIR) RTL="$(RTL_ECO)"
+
+bench_eco: eco_src
+	signoff run $(SIGNOFF_CONFIG) $(ECO_VARIANT) --only lock,design,bench --out build/signoff_bench_eco \
+	  -j $(SIGNOFF_CORES)
 
 # Equivalence of the synthesized netlist with the RTL
 $(STAMPS)/equiv: $(NETLIST) $(RTL) $(EQ_DEPS) FORCE
