@@ -9,7 +9,10 @@ of the outline amendment at RTL freeze (three macros and one turned macro in eac
 which superseded R9. Rows P1 to P5 come from a review of the laid-out floorplan (run
 route-a2) by one reviewer with the requirements and the specification's floorplan sections,
 since the register port and the clock pins moved from the middle gap of the plan to the
-channels of the new rows.
+channels of the new rows. Rows E1 to E3 come from a review of the ECO revision before its
+layout, by one reviewer with the requirements, the changed sections of the specification
+and the interface, and the ECO plan, who also ran the patched RTL against a model of its
+own and a trial run of the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +213,31 @@ channels of the new rows.
      - The integration notes give the mean arrival and skew at each corner, which the
        timing models carry, and state that the budgets count from the mean arrival.
      - The integration notes and the Liberty views of each revision.
+
+   * - E1
+     - The clock join takes the nearest leaf of ``clk``, which for the register unit was a
+       leaf that drives only the core reset synchronizer's second flop. With 15 new
+       registers on it that flop's clock arrives at 3.56 ns at ss, over the 3.5 ns limit,
+       and its hold from the first flop reads 0.00 ns at ff, on a path that no changed net
+       touches.
+     - high
+     - A new register joins only a leaf that already clocks registers of its own unit,
+       three new registers at most on one leaf, and hold is repaired wherever it fails.
+     - The clock latency check and sign-off's slack on the ECO revision (run eco-fill-1).
+   * - E2
+     - Joining all 25 new registers to the nearest chain makes it 1,390 flops long against
+       1,371 for the others, which breaks the balance of the core chains.
+     - medium
+     - Each new register joins the shortest core chain, so the chains end at 1,374 or
+       1,375 flops.
+     - The scan shift check on the ECO revision, which shifts through every chain.
+   * - E3
+     - The filler unit's planned region (x 1,230 to 1,270 um, y 600 to 630 um) has about
+       210 um2 free, against about 400 um2 of new cells after scan.
+     - low
+     - The plan aims the cells at their pins and lets legalization take the nearest free
+       sites, and the stage reports the largest distance from the aim.
+     - The ECO stage's log and sign-off's slack on the ECO revision (run eco-fill-1).
 
 The table names the test or run that covers each case. Their results are kept in the run
 records.

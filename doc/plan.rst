@@ -1061,25 +1061,31 @@ only point to.
        start, the core reset, the filler's ``held_valid`` and ``held_eof`` and the run
        counter's old next value.
    * - Placement
-     - New cells go to free sites near the pins they connect to: the register unit beside
-       ``u_regs`` (x 560 to 750 um, y 590 to 820 um) and the filler unit beside the run
-       counter (x 1,230 to 1,270 um, y 600 to 630 um). Start cells are locked while the new
-       ones are legalized, and a new cell far from its fan-in or fan-out is moved to better
-       free sites by the script.
+     - Each new cell is aimed at the middle of the start pins that it meets, and each tap is
+       the copy of its net (a buffer tree's leaf, say) nearest to the unit that reads it.
+       That puts the register unit beside ``u_regs`` (about x 560 to 750 um, y 590 to
+       820 um) and the filler unit beside the run counter (about x 1,230 um, y 620 um).
+       Start cells are locked while the new ones are legalized into the nearest free
+       sites. The filler's rows there hold only about 210 um2 of fill against about
+       400 um2 of new cells, so some of them land up to about 100 um away, and the stage
+       reports the largest such distance.
    * - Clock
-     - Each new register joins the existing clock leaf net nearest to it among those of its
-       own clock: a leaf of ``clk`` that drives ``u_regs`` registers, or a leaf of a copy of
-       the filler's step gate. No clock buffer is added.
+     - Each new register joins the clock leaf of the nearest start register of its own
+       unit and clock: a leaf of ``clk`` that clocks ``u_regs`` registers, or a leaf of a
+       copy of the filler's step gate. A leaf takes three new registers at most, and no
+       clock buffer is added.
    * - Scan
-     - The new registers join the chain that passes nearest, between two consecutive
-       flops, so that chain grows by their number. Its scan-in and scan-out stay at their
-       pins.
+     - Each new register joins the shortest core chain after that chain's flop nearest to
+       it, where the flop drives the next scan input directly. The eight core chains then
+       grow from 1,371 or 1,372 flops to 1,374 or 1,375, so they stay balanced. Scan-in
+       and scan-out stay at their pins.
    * - Routing
      - Incremental global route, then detailed route of the new and cut nets. Antenna and
        slew misses on those nets are mended at their cause by the script (a diode at the
        gate or a buffer at the driver), with no change of the router's antenna margin.
-       Hold and slew are repaired on the changed nets only, then fill is inserted and DEF
-       and GDS are written.
+       Slew, load and hold are then repaired wherever they fail, with every start cell
+       kept at its place and size, so repair can only add buffers and delay cells. Fill
+       is inserted and DEF and GDS are written.
 
 The ECO revision has its own sign-off configuration with a ``[frozen]`` table whose start is
 that database: pins, pin order and outline kept, no start cell moved, cells removed only

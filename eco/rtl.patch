@@ -108,12 +108,15 @@ diff -ruN a/rtl_final/romansh_vse.sv b/rtl_final/romansh_vse.sv
      .left_factor       (left_factor),
 diff -ruN a/rtl_final/vse_fill_limit.sv b/rtl_final/vse_fill_limit.sv
 --- a/rtl_final/vse_fill_limit.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl_final/vse_fill_limit.sv	2026-12-25 11:50:10.961270580 +0000
-@@ -0,0 +1,47 @@
++++ b/rtl_final/vse_fill_limit.sv	2026-12-25 11:53:50.031838128 +0000
+@@ -0,0 +1,50 @@
 +// Run limit of the hole filler in the ECO revision. A run that grows past its frame's limit
 +// is marked too long, as a run of more than 32 holes already is, so the filler leaves it
 +// unfilled. The filler takes the stored-side limit when the first pixel of a frame reaches
 +// it, so a tail row and the next frame's row 0 each keep their own frame's limit.
++// The unit keeps its borders in synthesis, so that the ECO meets the filler at the run
++// counter's next value and nowhere else.
++(* keep_hierarchy *)
 +module vse_fill_limit #(
 +  parameter int RUN_BITS = 6,
 +  parameter int MAX_RUN  = 32
@@ -159,11 +162,13 @@ diff -ruN a/rtl_final/vse_fill_limit.sv b/rtl_final/vse_fill_limit.sv
 +endmodule
 diff -ruN a/rtl_final/vse_fill_limit_regs.sv b/rtl_final/vse_fill_limit_regs.sv
 --- a/rtl_final/vse_fill_limit_regs.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl_final/vse_fill_limit_regs.sv	2026-12-25 11:50:10.956410057 +0000
-@@ -0,0 +1,59 @@
++++ b/rtl_final/vse_fill_limit_regs.sv	2026-12-25 11:53:50.036053897 +0000
+@@ -0,0 +1,61 @@
 +// FILL_LIMIT register of the ECO revision and the revision byte of ID. The limit is staged,
 +// committed and carried to the stored side like the other frame settings. The unit sits on
 +// the low byte of the read data, so the rest of the register file keeps its release 1.0 logic.
++// It keeps its borders in synthesis, so that the ECO meets the register file at that byte.
++(* keep_hierarchy *)
 +module vse_fill_limit_regs (
 +  input  logic       clk,
 +  input  logic       rst,
