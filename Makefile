@@ -16,6 +16,7 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 LIBS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
         $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_ECO := signoff/$(TOP)_eco.toml
 SIGNOFF_CORES := 8
 
 # Empty keeps the default of the RTL.
@@ -33,10 +34,10 @@ CHECK_SCRIPTS := scripts/scan_chains.py scripts/scan_shift.py scripts/reset_x.py
 # Writers of the final views, which only the finish and ECO stages read
 VIEW_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/stream_gds.py
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
-               $(filter-out scripts/cell_counts.py scripts/stream_gds.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
+               $(filter-out scripts/cell_counts.py scripts/stream_gds.py scripts/eco_patch.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
                $(SDC) tools/tools.mk
 
-.PHONY: layout_final eco_src synth_eco bench_eco
+.PHONY: layout_final eco_src synth_eco bench_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
 .PHONY: scan_shift_bad reset_x_bad clock_latency_bad utilization_bad compare_revisions compare_revisions_bad
@@ -110,7 +111,6 @@ synth_final:
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL_ECO := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP)_eco.json"))["files"]))')
-ECO_VARIANT := -D suffix=-eco -D design=designs/$(TOP)_eco.json -D synth=build/synth_eco -D flow=build/flow_eco
 SYNTH_ECO_DIR := build/synth_eco
 
 $(STAMPS)/eco_src: $(wildcard rtl/*.sv rtl_final/*.sv tests/tb/*.sv) $(ECO_PATCHES) FORCE
@@ -130,7 +130,7 @@ synth_eco: eco_src
 	$(MAKE) synth SYNTH_DIR=$(SYNTH_ECO_DIR) RTL="$(RTL_ECO)"
 
 bench_eco: eco_src
-	signoff run $(SIGNOFF_CONFIG) $(ECO_VARIANT) --only lock,design,bench --out build/signoff_bench_eco \
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench --out build/signoff_bench_eco \
 	  -j $(SIGNOFF_CORES)
 
 # Equivalence of the synthesized netlist with the RTL
@@ -188,6 +188,33 @@ FLOW_FINAL ?= build/flow_final
 layout_final: synth_final
 	$(MAKE) layout FLOW=$(FLOW_FINAL) SYNTH_DIR=$(SYNTH_FINAL_DIR) RTL="$(RTL_FINAL)"
 
+# ECO revision: the final revision's routed database with the patch of eco/
+# The plan lists the patched netlist's cells that the routed one lacks, and the stage adds
+# them. The routed DEF and netlist stand for the start database, whose own bytes vary.
+FLOW_ECO := build/flow_eco
+ECO_START := $(FLOW_FINAL)/final
+TT_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+$(STAMPS)/flow_eco: $(ECO_START).def $(ECO_START).v $(SYNTH_ECO_DIR)/$(TOP).v flow/patch.tcl scripts/eco_patch.py \
+                    $(FLOW_COMMON) $(VIEW_SCRIPTS) FORCE
+	$(call stamp)
+
+$(FLOW_ECO)/final.def: $(STAMPS)/flow_eco
+	rm -rf $(FLOW_ECO)
+	mkdir -p $(FLOW_ECO)/reports
+	cp -r $(FLOW_FINAL)/sram $(FLOW_ECO)/
+	python3 scripts/eco_patch.py $(ECO_START).v $(SYNTH_ECO_DIR)/$(TOP).v --def $(ECO_START).def --lib $(TT_LIB) \
+	  --clock clk --clock clk_reg --skip-port 'scan_out.*' --json $(FLOW_ECO)/patch.json \
+	  --tcl $(FLOW_ECO)/patch_edits.tcl --cells $(FLOW_ECO)/patch_cells.txt 2>&1 | tee $(FLOW_ECO)/patch_plan.log
+	BUILD=$(FLOW_ECO) START=$(ECO_START).odb THREADS=$(PNR_THREADS) $(PNR) flow/patch.tcl 2>&1 \
+	  | tee $(FLOW_ECO)/1_patch.log
+	@test -f $@ || { echo "flow/patch.tcl wrote no $@"; exit 1; }
+	BUILD=$(FLOW_ECO) PATCH_CELLS=$(FLOW_ECO)/patch_cells.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/patch_picture.tcl 2>&1 | tee $(FLOW_ECO)/patch_picture.log
+
+layout_eco: layout_final synth_eco
+	$(MAKE) $(FLOW_ECO)/final.def
+
 # Netlist and DEF of the placed design, for the equivalence check and the early sign-off
 $(PLACED).v $(PLACED).def &: $(PLACED).odb
 	printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' $< $(PLACED).v $(PLACED).def > $(FLOW)/export.tcl
@@ -242,6 +269,9 @@ FINAL_ARGS := FLOW=$(FLOW_FINAL) SYNTH_DIR=$(SYNTH_FINAL_DIR) RTL="$(RTL_FINAL)"
 
 .PHONY: picture revision_checks own_checks_final views_final compare_revisions compare_revisions_bad
 
+ECO_ARGS := FLOW=$(FLOW_ECO) SYNTH_DIR=$(SYNTH_ECO_DIR) RTL="$(RTL_ECO)" DESIGN=designs/$(TOP)_eco.json \
+            SIGNOFF_OUT=build/signoff/$(TOP)-eco OWN=build/own/eco VIEWS=build/views/eco
+
 # Scan shift, four-state reset and clock insertion of one revision, then the outline of both
 own_checks: revision_checks utilization compare_revisions own_checks_final
 
@@ -249,6 +279,16 @@ revision_checks: scan_shift reset_x clock_latency
 
 own_checks_final:
 	$(MAKE) revision_checks $(FINAL_ARGS)
+
+# The ECO revision: its own checks, its utilization in the shared outline and its pins and
+# SRAMs against the base revision
+own_checks_eco:
+	status=0; \
+	  $(MAKE) revision_checks $(ECO_ARGS) || status=1; \
+	  python3 scripts/utilization.py $(FLOW_ECO)/final.def --base $(NETLIST) --final $(SYNTH_ECO_DIR)/$(TOP).v \
+	    || status=1; \
+	  python3 scripts/compare_revisions.py $(FLOW)/final.def $(FLOW_ECO)/final.def || status=1; \
+	  exit $$status
 
 scan_shift: $(STITCHED)
 	python3 scripts/scan_shift.py $< --simulator "$(SIM)" --out $(OWN)/scan --timeout $(CHECK_TIMEOUT)
@@ -408,21 +448,29 @@ views_bad:
 views_final:
 	$(MAKE) views $(FINAL_ARGS)
 
+views_eco:
+	$(MAKE) views $(ECO_ARGS)
+
 # The README's picture: the final revision's layout, scaled
-picture: $(FLOW_FINAL)/final.png
-	convert $< -resize 1200x doc/layout.png
+picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/final.def
+	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
+	convert $(FLOW_ECO)/patch.png -resize 1200x doc/eco_patch.png
 
 # Both revisions, one whole sign-off run at a time. The own checks and the views follow
 # whatever the command's verdict, so that every miss shows.
-signoff: layout layout_final
+signoff: layout layout_final layout_eco
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(FINAL_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
+	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views_final || status=1; \
+	  $(MAKE) views_eco || status=1; \
 	  exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(EQ_DIR) $(FLOW) $(FLOW_FINAL) $(OWN) build/views build/cases.log \
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(EQ_DIR) $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) \
+	  build/eco $(OWN) build/views build/cases.log build/signoff_bench_eco \
 	  build/signoff_bench build/signoff_bench_final build/signoff_early

@@ -71,7 +71,8 @@
       "+test=commit +case_root=tests/cases/final",
       "+test=core_reset +case_root=tests/cases/final",
       "+test=registers +case_root=tests/cases/final",
-      "+test=cases +cases=hole_runs +case_root=tests/cases/final"
+      "+test=cases +cases=hole_runs +case_root=tests/cases/final",
+      "+test=fill_limit +case_root=tests/cases/eco"
     ]
   },
   "spec": "doc/plan.rst",
