@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes every case folder under tests/cases, and tests/cases/final for the final revision, from the reference model."""
+"""Writes every case folder under tests/cases, tests/cases/final for the final revision and tests/cases/eco for the ECO revision, from the reference model."""
 
 import math
 import random
@@ -16,6 +16,7 @@ from vse_model import LAST, ROW
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 FINAL_CASES = CASES / "final"
+ECO_CASES = CASES / "eco"
 
 
 def read_max_disp(top="rtl/romansh_vse.sv"):
@@ -571,6 +572,57 @@ def reset_values():
     return case
 
 
+# Core resets at the end of frame 0
+
+def frame_end_reset():
+    case = Case("frame_end_reset", "Three frames of two rows with their own factors and weight, which the core_reset run cuts with a core reset at the end of frame 0.", 22)
+    case.write(0, model.LEFT_FACTOR, 0x30)
+    case.write(0, model.RIGHT_FACTOR, 0x28)
+    case.write(0, model.BLEND_WEIGHT, 0x60)
+    for frame in range(3):
+        case.add(*natural_frame(case, frame, 2))
+    return case
+
+
+def first_frame_end(words):
+    return next(index for index, word in enumerate(words) if word >> EOF & 1) + 1
+
+
+def resumed(name, before, rest, about, writes=()):
+    """Builder of the streams of case before from the first pixel that a core reset left untaken.
+
+    rest gives the pixels of frame 0 that each stream still has to send, so a negative number
+    means that pixels of frame 1 were taken as well.
+    """
+    def build():
+        first = before()
+        case = Case(name, about, 0)
+        case.left = first.left[first_frame_end(first.left) - rest[0]:]
+        case.right = first.right[first_frame_end(first.right) - rest[1]:]
+        for write in writes:
+            case.write(*write)
+        return case
+    build.__name__ = name
+    return build
+
+
+FRAME_END_RESETS = [
+    resumed("frame_end_reset_8", frame_end_reset, (8, 8),
+            "frame_end_reset after a core reset that left the last 8 pixels of frame 0 untaken: an 8-pixel frame with eol on column 7, then frames 1 and 2, all with the reset settings."),
+    resumed("frame_end_reset_2", frame_end_reset, (2, 2),
+            "frame_end_reset after a core reset that left the last 2 pixels of frame 0 untaken: a 2-pixel frame, then frames 1 and 2 with the reset settings."),
+    resumed("frame_end_reset_1", frame_end_reset, (1, 1),
+            "frame_end_reset after a core reset that left only the eof pixel of frame 0 untaken: a frame of that one pixel, then frames 1 and 2 with the reset settings."),
+    resumed("frame_end_reset_0", frame_end_reset, (0, 0),
+            "frame_end_reset after a core reset that came with or after the eof pixel of frame 0: frames 1 and 2 with the reset settings."),
+    resumed("frame_end_reset_next", frame_end_reset, (-1, -1),
+            "frame_end_reset after a core reset that also took the first pixel of frame 1: frame 1 from its column 1, so every row ends one column early, then frame 2, with the reset settings."),
+    resumed("frame_end_reset_skew", frame_end_reset, (0, 2),
+            "frame_end_reset after a core reset that took the left eof of frame 0 while the right stream still had 2 pixels of it. With DROP_ROWS 1 the left drop through frame 1 takes the right eof as lost, and both restart at frame 2.",
+            [(0, model.DROP_ROWS, 1)]),
+]
+
+
 def hole_runs():
     case = Case("hole_runs", "Runs of 1, 2, 31, 32, 33 and 40 holes at both row ends and in the middle from even and odd columns, with the farther border on either side, equal border depths and two runs beside one covered pixel.", 21)
     case.write(0, model.LEFT_FACTOR, 0x40)
@@ -591,17 +643,18 @@ def hole_runs():
         row.row_end(HOLE_LENGTHS[-1 - number])
         rows.append(row)
 
-    def views(rows, offset):
-        left = [[(texture(x, r + offset), texture(x, r + offset, 200), row.depth[0][x]) for x in range(ROW)]
-                for r, row in enumerate(rows)]
-        right = [[(texture(x, r + offset, 500), texture(x, r + offset, 700), row.depth[1][x]) for x in range(ROW)]
-                 for r, row in enumerate(rows)]
-        return left, right
-
-    case.add(*views(rows[:3], 0))
-    case.add(*views(rows[3:], 3))
+    case.add(*hole_views(rows[:3], 0))
+    case.add(*hole_views(rows[3:], 3))
     check_hole_runs(case, rows)
     return case
+
+
+def hole_views(rows, offset):
+    left = [[(texture(x, r + offset), texture(x, r + offset, 200), row.depth[0][x]) for x in range(ROW)]
+            for r, row in enumerate(rows)]
+    right = [[(texture(x, r + offset, 500), texture(x, r + offset, 700), row.depth[1][x]) for x in range(ROW)]
+             for r, row in enumerate(rows)]
+    return left, right
 
 
 # Which view also misses the column before and after a middle run (None, "left" or "right"),
@@ -717,12 +770,123 @@ def check_hole_runs(case, rows):
                 sys.exit(f"hole_runs: row {number}, run {start}+{length} is not filled from column {source}")
 
 
+# ECO revision
+
+FLAT = ((model.LEFT_FACTOR, 0x40), (model.RIGHT_FACTOR, 0x40), (model.BOUNDARY_THRESHOLD, 0xFF),
+        (model.BLEND_THRESHOLD, 0xFF))
+
+
+def limit_rows(lengths, rows):
+    """Rows with the first two lengths at the row start and end, in turn, and every length in the middle."""
+    made = []
+    for number in range(rows):
+        row = HoleRow()
+        row.row_start(lengths[number % 2])
+        for length in lengths:
+            row.middle(row.place(length, number % 2), length, None, None)
+        row.row_end(lengths[(number + 1) % 2])
+        made.append(row)
+    return made
+
+
+def every_length(longest):
+    """Rows with a run of every length up to longest from an even and from an odd column."""
+    made = [HoleRow()]
+    for length in range(1, longest + 1):
+        for parity in (0, 1):
+            if made[-1].cursor + 3 * length + 32 > ROW:
+                made.append(HoleRow())
+            row = made[-1]
+            row.middle(row.place(length, parity), length, None, None)
+    return made
+
+
+def limit_case(name, about, seed, frames, repeat=False):
+    """One frame of hole rows for each (limit written or None, rows) of frames, at factor 1.0.
+
+    With repeat, every frame has the content of frame 0.
+    """
+    case = Case(name, about, seed)
+    for address, data in FLAT:
+        case.write(0, address, data)
+    planned = []
+    offset = 0
+    for frame, (limit, rows) in enumerate(frames):
+        if limit is not None:
+            case.write(frame, model.FILL_LIMIT, limit)
+        case.add(*hole_views(rows, 0 if repeat else offset))
+        planned += [(frame, row) for row in rows]
+        offset += len(rows)
+    check_limit_runs(case, planned)
+    return case
+
+
+def fill_limits():
+    # 1 is written with all bits above the field set.
+    frames = [(0, limit_rows((1, 32), 2)), (0xFFFFFFC1, limit_rows((1, 2), 2)), (31, limit_rows((31, 32), 2)),
+              (32, limit_rows((32, 33), 2)), (33, limit_rows((32, 33, 34), 2)), (63, limit_rows((32, 33, 63, 64), 2)),
+              (32, every_length(33))]
+    return limit_case("fill_limits", "FILL_LIMIT 0, 1, 31, 32, 33 and 63, one frame each, with runs of the limit and one more at both row ends and in the middle, then every run length from 1 to 33 at limit 32.", 30, frames)
+
+
+def limit_staging():
+    frames = [(4, limit_rows((4, 5, 6), 1)), (None, limit_rows((5, 4, 6), 1)), (None, limit_rows((4, 5, 6), 1)),
+              (63, limit_rows((5, 4, 6), 1))]
+    return limit_case("limit_staging", "FILL_LIMIT 4 for frame 0 and 63 from frame 3. The bench writes the 63 while frame 1 runs and commits it while frame 2 runs, so frames 1 and 2 keep 4.", 31, frames)
+
+
+def limit_overlap():
+    frames = [(5, limit_rows((5, 6), 2)), (0, limit_rows((6, 5), 2)), (6, limit_rows((6, 7), 2))]
+    return limit_case("limit_overlap", "FILL_LIMIT 5, 0 and 6 in three back-to-back frames, whose tail rows overlap the next frame's row 0, with runs of 5, 6 and 7.", 32, frames)
+
+
+def limit_edge():
+    frames = [(6, limit_rows((5, 6), 1)), (5, limit_rows((5, 6), 1))]
+    return limit_case("limit_edge", "One row of runs of 5 and 6 twice, with FILL_LIMIT 6 and then 5. The bench sweeps a write of 5 over the frame start while a commit of 6 is pending, and a commit of either.", 33, frames, repeat=True)
+
+
+def limit_reset():
+    frames = [(0, limit_rows((3, 30), 2)), (None, limit_rows((30, 3), 2)), (None, limit_rows((31, 2), 2))]
+    return limit_case("limit_reset", "FILL_LIMIT 0 in three frames of two rows, which a core reset cuts on the eof of frame 0.", 34, frames)
+
+
+def limit_reset_after():
+    case = resumed("limit_reset_0", limit_reset, (0, 0), "")()
+    case.about = "limit_reset from frame 1 on after a core reset on the eof of frame 0: the factors and thresholds are written again and FILL_LIMIT is back at 32."
+    for address, data in FLAT:
+        case.write(0, address, data)
+    return case
+
+
+limit_reset_after.__name__ = "limit_reset_0"
+
+
+def check_limit_runs(case, rows):
+    """Stops the generator unless the blended rows, given with their frames, have exactly the
+    planned runs, and the ECO revision fills those of at most the frame's limit and no other."""
+    flagged = model.run(case.left, case.right, case.writes, MAX_DISP).output
+    filled = model.run(case.left, case.right, case.writes, MAX_DISP, eco=True)
+    for number, (frame, row) in enumerate(rows):
+        longest = min(filled.frames[frame].settings.fill_limit, model.FILL_RUN)
+        before = flagged[number * ROW:(number + 1) * ROW]
+        after = filled.output[number * ROW:(number + 1) * ROW]
+        holes = {x for x in range(ROW) if before[x] >> 20 & 1}
+        planned = {x for start, length, _ in row.runs for x in range(start, start + length)}
+        if holes != planned:
+            sys.exit(f"{case.name}: row {number} has other runs than planned")
+        kept = {x for start, length, _ in row.runs if length > longest for x in range(start, start + length)}
+        if {x for x in range(ROW) if after[x] >> 20 & 1} != kept:
+            sys.exit(f"{case.name}: row {number} is not filled up to the limit {longest}")
+
+
 BUILDERS = [
     workload, disparity_zero, max_disp_and_clamp, row_ends, same_slot_and_ties, masks, blend_threshold,
     eol_errors, early_eof, one_sided_eof, lost_eof, lost_eof_limit, drop_rows_zero, commit,
     back_to_back_content, row_turns, boundary_threshold, pair_chroma, one_row_frames, reset_values,
+    frame_end_reset, *FRAME_END_RESETS,
 ]
 FINAL_BUILDERS = BUILDERS + [hole_runs]
+ECO_BUILDERS = [fill_limits, limit_staging, limit_overlap, limit_edge, limit_reset, limit_reset_after]
 
 
 # files
@@ -750,13 +914,13 @@ def save(case, result, root):
         (folder / name).write_text(text)
 
 
-def write_cases(root, builders, names, fill):
+def write_cases(root, builders, names, fill, eco=False):
     print(f"{'case':22} {'left':>6} {'right':>6} {'output':>6} {'frames':>6} {'holes':>6} {'status':>6} {'dropped':>7}")
     for builder in builders:
         if names and builder.__name__ not in names:
             continue
         case = builder()
-        result = model.run(case.left, case.right, case.writes, MAX_DISP, fill=fill)
+        result = model.run(case.left, case.right, case.writes, MAX_DISP, fill=fill, eco=eco)
         save(case, result, root)
         registers = result.registers
         print(f"{case.name:22} {len(case.left):6} {len(case.right):6} {len(result.output):6} "
@@ -773,6 +937,10 @@ def main():
     MAX_DISP = read_max_disp("rtl_final/romansh_vse.sv")
     print(f"final revision, MAX_DISP {MAX_DISP}, in {FINAL_CASES.relative_to(ROOT)}")
     write_cases(FINAL_CASES, FINAL_BUILDERS, names, fill=True)
+
+    # The ECO revision keeps the final top and its default.
+    print(f"ECO revision, MAX_DISP {MAX_DISP}, in {ECO_CASES.relative_to(ROOT)}")
+    write_cases(ECO_CASES, ECO_BUILDERS, names, fill=True, eco=True)
 
 
 if __name__ == "__main__":

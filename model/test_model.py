@@ -189,6 +189,116 @@ class HoleFill(unittest.TestCase):
         self.assertEqual(result.registers["HOLE_COUNT"], 0)
 
 
+def gap_rows(runs, rows=2):
+    """Depth rows of both views at factor 1.0 with a hole on every (start, length) run.
+
+    A left object ending at column e with depth d leaves the left view's targets e - d to
+    e - 1 empty, and a right object starting at s leaves s to s + d - 1 empty.
+    """
+    depths = ([0] * ROW, [0] * ROW)
+    for start, length in runs:
+        end = start + length
+        for x in range(max(0, end - 2 * length - 4), end):
+            depths[0][x] = length
+        for x in range(start, min(ROW, start + 2 * length + 4)):
+            depths[1][x] = length
+    left = [(x * 37 % 1000 + 1, x * 11 % 1024, depths[0][x]) for x in range(ROW)]
+    right = [(x * 53 % 1000 + 1, x * 7 % 1024, depths[1][x]) for x in range(ROW)]
+    return frame(*[left] * rows), frame(*[right] * rows)
+
+
+FLAT = [(0, model.LEFT_FACTOR, 0x40), (0, model.RIGHT_FACTOR, 0x40), (0, model.BOUNDARY_THRESHOLD, 0xFF)]
+
+
+def hole_columns(words):
+    return {x for x, word in enumerate(words) if word >> 20 & 1}
+
+
+class FillLimit(unittest.TestCase):
+    # Runs of 5 and 6 at the row start, of 5 and 6 in the middle and of 6 and 5 at the row end
+    RUNS = [(0, 5), (300, 5), (500, 6), (ROW - 6, 6)]
+    OTHER = [(0, 6), (300, 6), (500, 5), (ROW - 5, 5)]
+
+    def runs(self, runs, limit, **options):
+        left, right = gap_rows(runs)
+        writes = FLAT + [(0, model.FILL_LIMIT, limit)]
+        return model.run(left, right, writes, eco=True, **options)
+
+    def test_runs_are_where_planned(self):
+        left, right = gap_rows(self.RUNS)
+        holes = hole_columns(model.run(left, right, FLAT).output[:ROW])
+        self.assertEqual(holes, {x for start, length in self.RUNS for x in range(start, start + length)})
+
+    def test_limit_fills_runs_of_limit_and_not_one_more(self):
+        for runs in (self.RUNS, self.OTHER):
+            result = self.runs(runs, 5)
+            expected = {x for start, length in runs if length == 6 for x in range(start, start + length)}
+            for row in range(2):
+                self.assertEqual(hole_columns(result.output[row * ROW:(row + 1) * ROW]), expected)
+            self.assertEqual(result.registers["HOLE_COUNT"], 2 * len(expected))
+
+    def test_limit_zero_is_the_base_revision(self):
+        left, right = gap_rows(self.RUNS)
+        base = model.run(left, right, FLAT)
+        for limit in (0, 0x40, 0xFFFFFFC0):
+            result = model.run(left, right, FLAT + [(0, model.FILL_LIMIT, limit)], eco=True)
+            self.assertEqual(result.output, base.output)
+            self.assertEqual(result.registers["HOLE_COUNT"], base.registers["HOLE_COUNT"])
+
+    def test_limit_32_and_above_is_the_final_revision(self):
+        runs = [(0, 32), (200, 33), (400, 31), (ROW - 32, 32)]
+        left, right = gap_rows(runs)
+        final = model.run(left, right, FLAT, fill=True)
+        self.assertEqual(hole_columns(final.output[:ROW]), set(range(200, 233)))
+        self.assertEqual(model.run(left, right, FLAT, eco=True).output, final.output)
+        for limit in range(32, 64):
+            result = model.run(left, right, FLAT + [(0, model.FILL_LIMIT, limit)], eco=True)
+            self.assertEqual(result.output, final.output)
+            self.assertEqual(result.registers["HOLE_COUNT"], final.registers["HOLE_COUNT"])
+            self.assertEqual(result.registers["FILL_LIMIT"], limit)
+
+    def test_run_of_32_and_33_at_row_ends(self):
+        for length, filled in ((32, True), (33, False)):
+            runs = [(0, length), (ROW - length, length)]
+            result = self.runs(runs, 32)
+            holes = hole_columns(result.output[:ROW])
+            self.assertEqual(holes, set() if filled else {x for start, n in runs for x in range(start, start + n)})
+
+    def test_limit_one(self):
+        result = self.runs([(0, 1), (300, 2), (500, 1), (ROW - 1, 1)], 1)
+        self.assertEqual(hole_columns(result.output[:ROW]), {300, 301})
+
+    def test_final_revision_ignores_0x08(self):
+        left, right = gap_rows(self.RUNS)
+        final = model.run(left, right, FLAT, fill=True)
+        result = model.run(left, right, FLAT + [(0, model.FILL_LIMIT, 1)], fill=True)
+        self.assertEqual(result.output, final.output)
+        self.assertNotIn("FILL_LIMIT", result.registers)
+
+    def test_registers(self):
+        left, right = gap_rows(self.RUNS)
+        self.assertEqual(model.run(left, right, FLAT, fill=True).registers["ID"] & 0xFF, 0x01)
+        result = self.runs(self.RUNS, 0xFFFFFF85)
+        self.assertEqual(result.registers["ID"], 0x56533002)
+        self.assertEqual(result.registers["FILL_LIMIT"], 5)
+        self.assertEqual(self.runs(self.RUNS, 0).registers["FILL_LIMIT"], 0)
+
+    def test_each_frame_keeps_its_limit(self):
+        # Frame 0 fills runs of 5 and frame 1 fills nothing. The tail row of frame 0, which
+        # overlaps row 0 of frame 1, keeps frame 0's limit.
+        left, right = gap_rows(self.RUNS)
+        writes = FLAT + [(0, model.FILL_LIMIT, 5), (1, model.FILL_LIMIT, 0), (2, model.FILL_LIMIT, 6)]
+        result = model.run(left * 3, right * 3, writes, eco=True)
+        flushed = model.run(left * 3, right * 3, writes, eco=True, overlap=False)
+        self.assertEqual(result.output, flushed.output)
+        runs = {length: {x for start, n in self.RUNS if n == length for x in range(start, start + n)}
+                for length in (5, 6)}
+        expected = [runs[6], runs[6], runs[5] | runs[6], runs[5] | runs[6], set(), set()]
+        for row, holes in enumerate(expected):
+            self.assertEqual(hole_columns(result.output[row * ROW:(row + 1) * ROW]), holes)
+        self.assertEqual(result.registers["FILL_LIMIT"], 6)
+
+
 class MarkerErrors(unittest.TestCase):
     # Left: eol on column 5 and eof on column 9. Right: one full row. Then a clean frame.
     def setUp(self):

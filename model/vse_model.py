@@ -1,7 +1,7 @@
 """Romansh-VSE reference model at step and pixel level."""
 
 from collections import namedtuple
-from dataclasses import dataclass, fields, replace
+from dataclasses import dataclass, replace
 
 ROW = 1280
 LAST = ROW - 1
@@ -17,6 +17,7 @@ BLEND_WEIGHT = 0x04
 BOUNDARY_THRESHOLD = 0x05
 BLEND_THRESHOLD = 0x06
 DROP_ROWS = 0x07
+FILL_LIMIT = 0x08
 STATUS = 0x10
 FRAME_COUNT = 0x11
 HOLE_COUNT = 0x12
@@ -44,6 +45,7 @@ class Settings:
     boundary_threshold: int = 0x10
     blend_threshold: int = 0x20
     drop_rows: int = 360
+    fill_limit: int = FILL_RUN
 
 
 STAGING = {
@@ -54,6 +56,12 @@ STAGING = {
     BLEND_THRESHOLD: ("blend_threshold", 0xFF),
     DROP_ROWS: ("drop_rows", 0x3FF),
 }
+
+# Only the ECO revision has FILL_LIMIT, and the other two ignore writes to 0x08.
+ECO_STAGING = {**STAGING, FILL_LIMIT: ("fill_limit", 0x3F)}
+
+# revision byte of ID
+REVISION = {False: 0x01, True: 0x02}
 
 Pixel = namedtuple("Pixel", "y c depth eol eof")
 Live = namedtuple("Live", "y c depth blank")
@@ -83,11 +91,12 @@ def disparity(depth, factor, max_disp):
 
 # settings
 
-def settings_for_frame(writes, frame):
+def settings_for_frame(writes, frame, eco=False):
+    staging = ECO_STAGING if eco else STAGING
     settings = Settings()
     for index, address, data in writes:
-        if index <= frame and address in STAGING:
-            name, mask = STAGING[address]
+        if index <= frame and address in staging:
+            name, mask = staging[address]
             settings = replace(settings, **{name: data & mask})
     return settings
 
@@ -133,7 +142,7 @@ class Stream:
         return count
 
 
-def take_frames(left, right, writes):
+def take_frames(left, right, writes, eco=False):
     """Splits both streams into frames in the order the step control takes them."""
     streams = (Stream(left), Stream(right))
     frames = []
@@ -141,7 +150,7 @@ def take_frames(left, right, writes):
     dropped = 0
 
     while not (streams[0].done and streams[1].done):
-        settings = settings_for_frame(writes, len(frames))
+        settings = settings_for_frame(writes, len(frames), eco)
         rows = []
         row = ([], [])
 
@@ -295,13 +304,14 @@ def pack_row(pixels, chroma, last_row):
 
 # hole filler of the final revision
 
-def fill_row(pixels, depths, chroma):
-    """Fills every run of at most FILL_RUN holes in one 4:2:2 row from its farther border.
+def fill_row(pixels, depths, chroma, limit=FILL_RUN):
+    """Fills every run of at most min(limit, FILL_RUN) holes in one 4:2:2 row from its farther border.
 
     Returns the pixels and the chroma after the fill. A filled pixel takes the source's Y and
     keeps no hole flag. The source's Cb and Cr are those of its own pair in the 4:2:2 row,
-    because the filler works on 4:2:2 words.
+    because the filler works on 4:2:2 words. A limit of 0 fills nothing.
     """
+    longest = min(limit, FILL_RUN)
     holes = [pixel.hole for pixel in pixels]
     pixels = list(pixels)
     chroma = list(chroma)
@@ -314,7 +324,7 @@ def fill_row(pixels, depths, chroma):
         while end < ROW and holes[end]:
             end += 1
         borders = [x for x in (start - 1, end) if 0 <= x < ROW]
-        if borders and end - start <= FILL_RUN:
+        if borders and end - start <= longest:
             # min() keeps the first of equal depths, which is the left border.
             source = min(borders, key=lambda x: depths[x])
             cb, cr = chroma[source & ~1], chroma[source | 1]
@@ -336,17 +346,19 @@ class Result:
     holes: list
 
 
-def run(left, right, writes=(), max_disp=48, overlap=True, fill=False):
+def run(left, right, writes=(), max_disp=48, overlap=True, fill=False, eco=False):
     """Runs both input streams through the block.
 
     left and right are lists of 30-bit input words, writes a list of
     (frame, address, data) register writes, each in effect from its frame on.
     With overlap=False every tail row runs as FLUSH, which must give the same output.
-    fill=True adds the hole filler of the final revision.
+    fill=True adds the hole filler of the final revision, and eco=True the ECO revision's
+    FILL_LIMIT on top of it.
     """
     writes = list(writes)
     check_writes(writes)
-    frames, status, dropped = take_frames(left, right, writes)
+    fill = fill or eco
+    frames, status, dropped = take_frames(left, right, writes, eco)
 
     output = []
     holes = [0] * len(frames)
@@ -381,7 +393,7 @@ def run(left, right, writes=(), max_disp=48, overlap=True, fill=False):
             pixels, depths = synthesize_row(stored, below, frame.settings, max_disp)
             chroma = pair_chroma(pixels)
             if fill:
-                pixels, chroma = fill_row(pixels, depths, chroma)
+                pixels, chroma = fill_row(pixels, depths, chroma, frame.settings.fill_limit)
             output.extend(pack_row(pixels, chroma, stored_number == len(frame.rows) - 1))
             holes[stored_frame] += sum(pixel.hole for pixel in pixels)
 
@@ -389,11 +401,12 @@ def run(left, right, writes=(), max_disp=48, overlap=True, fill=False):
         stored_valid = not flush
         stored_frame, stored_number = index, number
 
-    staging = settings_for_frame(writes, max((index for index, _, _ in writes), default=0))
+    staging = settings_for_frame(writes, max((index for index, _, _ in writes), default=0), eco)
+    names = [name for name, _ in (ECO_STAGING if eco else STAGING).values()]
     registers = {
-        "ID": 0x5653 << 16 | (max_disp & 0xFF) << 8 | 0x01,
+        "ID": 0x5653 << 16 | (max_disp & 0xFF) << 8 | REVISION[eco],
         "COMMIT": int(any(index >= len(frames) for index, _, _ in writes)),
-        **{name.upper(): getattr(staging, name) for name in (field.name for field in fields(Settings))},
+        **{name.upper(): getattr(staging, name) for name in names},
         "STATUS": status,
         "FRAME_COUNT": len(frames) & MASK32,
         "HOLE_COUNT": holes[-1] if holes else 0,

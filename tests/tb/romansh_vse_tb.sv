@@ -26,6 +26,8 @@ module romansh_vse_tb;
   localparam logic [7:0] FRAME_COUNT        = 8'h11;
   localparam logic [7:0] HOLE_COUNT         = 8'h12;
   localparam logic [7:0] DROP_COUNT         = 8'h13;
+  localparam logic [7:0] LAST_STAGING       = DROP_ROWS;
+  localparam logic [7:0] ID_REVISION        = 8'h01;
 
   // Monitor modes
   localparam int DISCARD = 0;
@@ -340,6 +342,15 @@ module romansh_vse_tb;
   int input_burst   = 0;
   int burst_left    [2] = '{0, 0};
   bit streams_on    = 1'b0;
+  int taken_cycle   [2] = '{-1, -1};
+  int eof_cycle     [2] = '{-1, -1};
+
+  // A core reset placed on the left stream: rst_n falls reset_delay falling edges after the one
+  // at which left pixel reset_pixel - 1 is handed over. With traffic flowing and no delay, the
+  // synchronized reset then acts at the edge that takes pixel reset_pixel.
+  int reset_pixel     = -1;
+  int reset_delay     = 0;
+  int reset_fall      = 0;
 
   function automatic logic [29:0] stream_word(int side, int index);
     return side == 0 ? left_words[index][29:0] : right_words[index][29:0];
@@ -362,19 +373,26 @@ module romansh_vse_tb;
     {left_eof, left_eol, left_depth, left_c, left_y} = word[0];
     right_valid = offering[1];
     {right_eof, right_eol, right_depth, right_c, right_y} = word[1];
-    if (offering[0] && left_ready) begin
-      if (sent[0] == 0)
-        first_taken[0] = cycle + 1;
-      sent[0]++;
-      offering[0] = 1'b0;
-      transfers++;
-    end
-    if (offering[1] && right_ready) begin
-      if (sent[1] == 0)
-        first_taken[1] = cycle + 1;
-      sent[1]++;
-      offering[1] = 1'b0;
-      transfers++;
+    for (int side = 0; side < 2; side++)
+      if (offering[side] && (side == 0 ? left_ready : right_ready)) begin
+        if (sent[side] == 0)
+          first_taken[side] = cycle + 1;
+        taken_cycle[side] = cycle + 1;
+        if (word[side][29])
+          eof_cycle[side] = cycle + 1;
+        sent[side]++;
+        offering[side] = 1'b0;
+        transfers++;
+      end
+    if (reset_pixel >= 0 && sent[0] >= reset_pixel) begin
+      if (reset_delay == 0) begin
+        rst_n = 1'b0;
+        reset_fall = cycle;
+        reset_pixel = -1;
+      end
+      else begin
+        reset_delay--;
+      end
     end
   end
 
@@ -489,6 +507,7 @@ module romansh_vse_tb;
   // One message per reset, naming the cycle of the window in which a port was still open
   int core_window = 0;
   bit core_told   = 1'b0;
+  int reset_edge  = -1;
   int port_window = 0;
   bit port_told   = 1'b0;
 
@@ -496,6 +515,8 @@ module romansh_vse_tb;
     if (core_sync2) begin
       core_checks++;
       core_window++;
+      if (core_window == 1)
+        reset_edge = cycle;
       if ((left_ready || right_ready || out_valid) && !core_told) begin
         fail_reset($sformatf("core reset, cycle %0d after the second edge: left_ready %0d right_ready %0d out_valid %0d",
                              core_window, left_ready, right_ready, out_valid));
@@ -1337,6 +1358,99 @@ module romansh_vse_tb;
     play_loaded(1'b0);
   endtask
 
+  // A core reset at the end of frame 0 of cut_case, acting offset core edges after the edge that
+  // takes frame 0's left eof (before it if negative). With FLOWING the inputs run up to the edge at
+  // which the reset acts, into frame 1 for a positive offset, and with HOLD they stop after the
+  // eof. SKEW holds the right stream two pixels short of its eof while the left eof waits in its
+  // skid buffer. The streams then go on from the first pixel that the block had not taken, which
+  // is where case rest_case begins.
+  localparam int FLOWING = 0;
+  localparam int HOLD    = 1;
+  localparam int SKEW    = 2;
+
+  task automatic core_reset_at_frame_end(input string cut_case, input string rest_case, input int offset,
+                                         input int mode);
+    int          end_pixel [2];
+    int          resume    [2];
+    int          taken     [2];
+    int          total     [2];
+    int          since;
+    logic [31:0] data;
+    if (!load_case(cut_case)) begin
+      fail($sformatf("case %s cannot be read", cut_case));
+      return;
+    end
+    for (int side = 0; side < 2; side++) begin
+      end_pixel[side] = frame_start(side, 1) - 1;
+      total[side] = stream_count[side];
+      if (mode == SKEW)
+        resume[side] = end_pixel[side] + (side == 0 ? 1 : -1);
+      else
+        resume[side] = end_pixel[side] + 1 + (mode == HOLD && offset > 0 ? 0 : offset);
+    end
+    if (mode == SKEW)
+      current_case = $sformatf("%s, core reset with the left eof waiting", cut_case);
+    else if (mode == HOLD)
+      current_case = $sformatf("%s, core reset %0d cycles after its first eof, frame 1 held", cut_case, offset);
+    else
+      current_case = $sformatf("%s, core reset %0d cycles from its first eof", cut_case, offset);
+    set_stalls(0, 0, 0, 0, 0);
+    start_case(1'b1);
+    limit[0] = resume[0];
+    limit[1] = resume[1];
+    eof_cycle = '{-1, -1};
+    if (mode != SKEW) begin
+      reset_pixel = mode == HOLD && offset > 0 ? end_pixel[0] : resume[0] - 1;
+      reset_delay = mode == HOLD && offset > 0 ? offset : 0;
+    end
+    write_register(DROP_ROWS, 32'h2AA);
+    since = cycle;
+    if (mode == SKEW) begin
+      while (!(sent[0] == resume[0] && sent[1] == resume[1]) && !stuck(since))
+        @(negedge clk);
+      wait_cycles(20);
+      rst_n = 1'b0;
+      reset_fall = cycle;
+    end
+    while (rst_n && !stuck(since))
+      @(negedge clk);
+    reset_pixel = -1;
+    if (rst_n) begin
+      fail($sformatf("the reset point is never reached: %0d and %0d pixels taken", sent[0], sent[1]));
+      return;
+    end
+    while (cycle - reset_fall < CORE_RESET)
+      @(negedge clk);
+    taken = sent;
+    quiet_streams();
+    clear_monitor(CHECK);
+    rst_n = 1'b1;
+
+    // The reset must land where the case resumes.
+    if (taken[0] != resume[0] || taken[1] != resume[1])
+      fail($sformatf("the block took %0d and %0d pixels before the reset, the case resumes at %0d and %0d", taken[0],
+                     taken[1], resume[0], resume[1]));
+    if (mode != SKEW && offset < 0 && taken_cycle[0] != reset_edge)
+      fail($sformatf("the last pixel before the reset is taken at cycle %0d, the reset acts at %0d", taken_cycle[0],
+                     reset_edge));
+    if (mode != SKEW && offset >= 0 && reset_edge - eof_cycle[0] != offset)
+      fail($sformatf("the eof is taken at cycle %0d, the reset acts at %0d", eof_cycle[0], reset_edge));
+
+    first_access(1'b0, COMMIT, 32'h0, data, current_case);
+    if (data !== 32'h0)
+      fail($sformatf("COMMIT 0x%08h in the first access after the reset", data));
+    expect_register(STATUS, 32'h0, "after a reset at a frame end");
+    expect_register(FRAME_COUNT, 32'h0, "after a reset at a frame end");
+    expect_register(DROP_ROWS, 32'd360, "after a reset at a frame end");
+    if (!load_case(rest_case)) begin
+      fail($sformatf("case %s cannot be read", rest_case));
+      return;
+    end
+    if (stream_count[0] != total[0] - resume[0] || stream_count[1] != total[1] - resume[1])
+      fail($sformatf("case %s does not begin at pixels %0d and %0d of %s", rest_case, resume[0], resume[1], cut_case));
+    play_loaded(1'b0);
+  endtask
+
   // Register port reset in mid-traffic: the video goes on and the register file keeps its contents.
   task automatic port_reset_in_traffic(input string name);
     logic [31:0] data;
@@ -1378,6 +1492,14 @@ module romansh_vse_tb;
     core_reset_in_traffic("max_disp_and_clamp", 1, 1'b1);
     core_reset_in_traffic("eol_errors", 3, 1'b1);
     port_reset_in_traffic("blend_threshold");
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_8", -8, FLOWING);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_2", -2, FLOWING);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_1", -1, FLOWING);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_0", 0, FLOWING);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_0", 1, HOLD);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_0", 2, HOLD);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_next", 1, FLOWING);
+    core_reset_at_frame_end("frame_end_reset", "frame_end_reset_skew", 0, SKEW);
     if (core_checks == 0 || port_checks == 0)
       fail("the reset windows were never checked");
   endtask
@@ -1406,7 +1528,7 @@ module romansh_vse_tb;
   task automatic check_id(input string what);
     logic [31:0] data;
     read_register(ID, data);
-    if (data[31:16] !== 16'h5653 || data[7:0] !== 8'h01 || data[15:8] < 32 || data[15:8] > 64)
+    if (data[31:16] !== 16'h5653 || data[7:0] !== ID_REVISION || data[15:8] < 32 || data[15:8] > 64)
       fail($sformatf("%s: ID reads 0x%08h", what, data));
   endtask
 
@@ -1427,7 +1549,7 @@ module romansh_vse_tb;
                       reset_value(8'(address)), "after writes of all ones");
 
     // Distinct values in the staging registers
-    for (int address = LEFT_FACTOR; address <= DROP_ROWS; address++) begin
+    for (int address = LEFT_FACTOR; address <= LAST_STAGING; address++) begin
       pattern = next_random(3);
       write_register(8'(address), pattern);
       expect_register(8'(address), pattern & field_mask(8'(address)), "staging readback");
@@ -1440,12 +1562,12 @@ module romansh_vse_tb;
     first_access(1'b0, COMMIT, 32'h0, data, "core reset alone");
     if (data !== 32'h0)
       fail($sformatf("COMMIT 0x%08h in the first access after a core reset", data));
-    for (int address = LEFT_FACTOR; address <= DROP_ROWS; address++)
+    for (int address = LEFT_FACTOR; address <= LAST_STAGING; address++)
       expect_register(8'(address), reset_value(8'(address)), "after a core reset");
 
     // A register port reset alone keeps the register file. The first access after it is a
     // write, which must leave reg_rdata with the last read.
-    for (int address = LEFT_FACTOR; address <= DROP_ROWS; address++)
+    for (int address = LEFT_FACTOR; address <= LAST_STAGING; address++)
       write_register(8'(address), 32'h11 * address);
     write_register(COMMIT, 32'h0);
     check_id("before a register port reset");
@@ -1455,8 +1577,9 @@ module romansh_vse_tb;
     read_register(LEFT_FACTOR, data);
     if (data !== 32'h22)
       fail($sformatf("LEFT_FACTOR 0x%08h after a register port reset", data));
-    for (int address = RIGHT_FACTOR; address <= DROP_ROWS; address++)
-      expect_register(8'(address), address == BLEND_THRESHOLD ? 32'h99 : 32'h11 * address,
+    for (int address = RIGHT_FACTOR; address <= LAST_STAGING; address++)
+      expect_register(8'(address),
+                      address == BLEND_THRESHOLD ? 32'h99 : 32'h11 * address & field_mask(8'(address)),
                       "after a register port reset");
     expect_register(COMMIT, 32'h1, "after a register port reset");
 
@@ -1464,7 +1587,7 @@ module romansh_vse_tb;
     repeat (8) @(negedge clk_reg);
     pulse_resets(1'b1, 1'b1);
     first_access(1'b1, LEFT_FACTOR, 32'h44, data, "both resets");
-    for (int address = COMMIT; address <= DROP_ROWS; address++)
+    for (int address = COMMIT; address <= LAST_STAGING; address++)
       expect_register(8'(address), address == LEFT_FACTOR ? 32'h44 : reset_value(8'(address)),
                       "after both resets");
   endtask
@@ -1772,7 +1895,7 @@ module romansh_vse_tb;
       end
     join
     first_access(1'b0, ID, 32'h0, data, "power-up");
-    if (data[31:16] !== 16'h5653 || data[7:0] !== 8'h01)
+    if (data[31:16] !== 16'h5653 || data[7:0] !== ID_REVISION)
       fail($sformatf("ID reads 0x%08h after power-up", data));
   endtask
 

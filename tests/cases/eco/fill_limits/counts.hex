@@ -1,0 +1,3 @@
+00005500
+00005500
+00005500

@@ -1,0 +1,3 @@
+00000a00
+00000a00
+00000a00

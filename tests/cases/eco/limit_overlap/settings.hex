@@ -1,0 +1,7 @@
+00 02 00000040
+00 03 00000040
+00 05 000000ff
+00 06 000000ff
+00 08 00000005
+01 08 00000000
+02 08 00000006

@@ -1,0 +1,3 @@
+00001e00
+00001e00
+00001e00

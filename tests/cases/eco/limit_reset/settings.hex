@@ -1,0 +1,5 @@
+00 02 00000040
+00 03 00000040
+00 05 000000ff
+00 06 000000ff
+00 08 00000000

@@ -1,0 +1,4 @@
+00000000
+00000002
+00000000
+00000000

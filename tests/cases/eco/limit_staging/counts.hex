@@ -1,0 +1,3 @@
+00001400
+00001400
+00001400
