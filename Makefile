@@ -37,7 +37,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(filter-out scripts/cell_counts.py scripts/stream_gds.py scripts/eco_patch.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
                $(SDC) tools/tools.mk
 
-.PHONY: layout_final eco_src synth_eco bench_eco layout_eco own_checks_eco views_eco
+.PHONY: layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
 .PHONY: scan_shift_bad reset_x_bad clock_latency_bad utilization_bad compare_revisions compare_revisions_bad
@@ -210,7 +210,8 @@ $(FLOW_ECO)/final.def: $(STAMPS)/flow_eco
 	  | tee $(FLOW_ECO)/1_patch.log
 	@test -f $@ || { echo "flow/patch.tcl wrote no $@"; exit 1; }
 	BUILD=$(FLOW_ECO) PATCH_CELLS=$(FLOW_ECO)/patch_cells.txt QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/patch_picture.tcl 2>&1 | tee $(FLOW_ECO)/patch_picture.log
+	  openroad -gui -no_init -no_splash flow/patch_picture.tcl < /dev/null 2>&1 | tee $(FLOW_ECO)/patch_picture.log
+	@test -f $(FLOW_ECO)/patch.png || { echo "flow/patch_picture.tcl wrote no picture"; exit 1; }
 
 layout_eco: layout_final synth_eco
 	$(MAKE) $(FLOW_ECO)/final.def
@@ -248,8 +249,12 @@ check_layout_bad:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants --out build/signoff_mutants -j $(SIGNOFF_CORES)
 
+mutants_eco: eco_src
+	signoff run $(SIGNOFF_ECO) --only coverage,mutants --out build/signoff_mutants_eco -j $(SIGNOFF_CORES)
+
 # What CI runs on every landing
-ci: lint bench mutants synth equiv flow check_layout check_layout_bad own_checks_bad equiv_placed early
+ci: lint bench mutants bench_eco mutants_eco synth equiv flow check_layout check_layout_bad own_checks_bad \
+    equiv_placed early
 
 # The project's own checks of what sign-off does not measure. The layout is the final one
 # once it is built, else the placed one.
@@ -454,7 +459,7 @@ views_eco:
 # The README's picture: the final revision's layout, scaled
 picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/final.def
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
-	convert $(FLOW_ECO)/patch.png -resize 1200x doc/eco_patch.png
+	convert $(FLOW_ECO)/patch.png -resize 1400x -colors 256 doc/eco_patch.png
 
 # Both revisions, one whole sign-off run at a time. The own checks and the views follow
 # whatever the command's verdict, so that every miss shows.

@@ -107,9 +107,10 @@ own and a trial run of the ECO stage.
      - high
      - The lost-eof rule. When a dropped stream passes ``DROP_ROWS`` rows without its eof,
        the partner's eof is taken as lost and both streams drop through their next eof.
-     - ``+test=markers`` (lost eof, a drop ending exactly at the limit and one past it).
-       No run places a core reset in the last pixels of a frame yet; the lost-eof path that
-       such a reset takes is the one these cases drive.
+     - ``+test=markers`` (lost eof, a drop ending exactly at the limit and one past it),
+       and ``+test=core_reset`` of every revision with core resets at eight points in the
+       last pixels of a frame and on its eof, after which the next frames are checked
+       against the model (cases ``frame_end_reset_*``).
    * - S2
      - The flush after every frame keeps the sustained throughput below the
        specification's 0.999 (about 0.9985 for 720-row frames).
@@ -221,15 +222,19 @@ own and a trial run of the ECO stage.
        and its hold from the first flop reads 0.00 ns at ff, on a path that no changed net
        touches.
      - high
-     - A new register joins only a leaf that already clocks registers of its own unit,
-       three new registers at most on one leaf, and hold is repaired wherever it fails.
-     - The clock latency check and sign-off's slack on the ECO revision (run eco-fill-1).
+     - A new register joins the leaf of its own clock whose buffer is nearest, one new
+       register on a leaf and none on a synchronizer's leaf, and hold is repaired wherever
+       it fails.
+     - The clock latency check, and sign-off's clocks and slack on the ECO revision (run
+       eco-fill).
    * - E2
      - Joining all 25 new registers to the nearest chain makes it 1,390 flops long against
        1,371 for the others, which breaks the balance of the core chains.
      - medium
-     - Each new register joins the shortest core chain, so the chains end at 1,374 or
-       1,375 flops.
+     - Not fixed as asked. Joining the shortest chains kept them within one flop but took
+       scan wires across the band that broke slew and antenna rules, so each chain that
+       passes near the patch takes six new registers at most. The chains are 1,371 to
+       1,378 flops long, within 0.5% of each other, which is listed in the release notes.
      - The scan shift check on the ECO revision, which shifts through every chain.
    * - E3
      - The filler unit's planned region (x 1,230 to 1,270 um, y 600 to 630 um) has about
@@ -237,7 +242,7 @@ own and a trial run of the ECO stage.
      - low
      - The plan aims the cells at their pins and lets legalization take the nearest free
        sites, and the stage reports the largest distance from the aim.
-     - The ECO stage's log and sign-off's slack on the ECO revision (run eco-fill-1).
+     - The ECO stage's log and sign-off's slack on the ECO revision (run eco-fill).
 
 The table names the test or run that covers each case. Their results are kept in the run
 records.

@@ -2,9 +2,10 @@
 Romansh-VSE integration notes
 =============================
 
-Romansh-VSE is delivered as one hard block, ``romansh_vse``, in two revisions that share
-one outline: the base revision, which flags holes, and the final revision, which also
-fills runs of up to 32 holes. Every pin and SRAM macro has the same coordinates in both,
+Romansh-VSE is delivered as one hard block, ``romansh_vse``, in revisions that share one
+outline: the base revision, which flags holes, the final revision, which also fills runs of
+up to 32 holes, and (release 1.1) the ECO revision, the final revision with a programmable
+fill limit, patched on its routed layout. Every pin and SRAM macro has the same coordinates in both,
 so the chip floorplan does not change between them. The function and the floorplan are
 given in *Romansh-VSE specification*, and the ports, registers and every outcome at them in
 *Romansh-VSE interface*. The figures below come from the whole sign-off runs of route-a4 of each
@@ -164,6 +165,10 @@ clocks, the register map and every outcome. A new request may start only after
 ``reg_ack`` has been seen low again, and ``reg_rdata`` is valid only in the cycle of
 ``reg_ack``.
 
+The ECO revision adds ``FILL_LIMIT`` at 0x08 (6 bits, reset 32, staged like the other frame
+settings) and reads ``ID`` [7:0] as 0x02. Every other register reads and behaves as in
+release 1.0.
+
 
 Scan
 ====
@@ -226,6 +231,29 @@ specification's 3% per rail. The chip's grid down to the met5 straps adds its ow
 the chip's budget must leave the block's share.
 
 
+ECO revision
+============
+
+The ECO revision takes the place of the final revision of release 1.0 with no change to the
+chip's floorplan: the die, the core, every pin (name, layer, shape and order) and every SRAM
+are those of 1.0, and no cell of the final revision moved. Its views replace the final
+revision's: the LEF differs from 1.0's only where the check of the views explains it, and
+the Liberty models, netlist and parasitics are its own.
+
+The chip must do the following to use it.
+
+* Read ``ID`` and accept [7:0] = 0x02 (0x56534002), or treat 0x01 and 0x02 alike where the
+  software only checks for the block.
+* Leave ``FILL_LIMIT`` (0x08) at its reset value 32 to keep the behaviour of 1.0's final
+  revision, cycle for cycle. Write it and then ``COMMIT`` to change the longest run that
+  is filled from the next frame start; 0 turns filling off. The register is staged and
+  committed like 0x02 to 0x07, and *Romansh-VSE interface* gives every outcome.
+* Take the ECO revision's Liberty models, SPEF and netlist in place of the final
+  revision's, and its GDS from ``build/flow_eco/final.gds``.
+* Expect the scan chains to change in length (1,371 to 1,378 flops on the eight core
+  chains against 1,371 or 1,372), which the test program must follow.
+
+
 What differs between the revisions
 ==================================
 
@@ -242,8 +270,9 @@ each revision.
 Hand-off views
 ==============
 
-``make views`` (and ``make views_final``) builds each revision's views from its routed
-layout into ``build/views/base`` and ``build/views/final``; ``make signoff`` builds both.
+``make views`` (and ``make views_final`` and ``make views_eco``) builds each revision's
+views from its routed layout into ``build/views/base``, ``build/views/final`` and
+``build/views/eco``; ``make signoff`` builds all three.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +297,8 @@ layout into ``build/views/base`` and ``build/views/final``; ``make signoff`` bui
    * - ``romansh_vse_pin_order.txt``
      - Every pin with its side, order, layer and coordinates.
    * - ``build/flow/final.gds``
-     - The merged layout with the SRAM macros (``build/flow_final`` for the final revision).
+     - The merged layout with the SRAM macros (``build/flow_final`` for the final revision,
+       ``build/flow_eco`` for the ECO revision).
 
 A script of the project compares the two revisions' layouts (every pin's name, layer,
 coordinates and side, every SRAM's name, place and orientation, the die and the core) and

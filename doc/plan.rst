@@ -1070,15 +1070,19 @@ only point to.
        400 um2 of new cells, so some of them land up to about 100 um away, and the stage
        reports the largest such distance.
    * - Clock
-     - Each new register joins the clock leaf of the nearest start register of its own
-       unit and clock: a leaf of ``clk`` that clocks ``u_regs`` registers, or a leaf of a
-       copy of the filler's step gate. A leaf takes three new registers at most, and no
-       clock buffer is added.
+     - Each new register joins the leaf of its own clock whose buffer is nearest to it (a
+       leaf of ``clk``, or a leaf of a copy of the filler's step gate) and is placed beside
+       that buffer. A leaf takes one new register at most, a synchronizer's leaf none, and
+       no clock buffer is added. With three registers on a leaf, or a register 330 um from
+       its leaf, the clock slew at tt reached 0.17 to 0.20 ns against 0.15 ns.
    * - Scan
-     - Each new register joins the shortest core chain after that chain's flop nearest to
-       it, where the flop drives the next scan input directly. The eight core chains then
-       grow from 1,371 or 1,372 flops to 1,374 or 1,375, so they stay balanced. Scan-in
-       and scan-out stay at their pins.
+     - Each new register follows the nearest flop of a core chain that drives the next scan
+       input directly, six new registers in one chain at most. The patch then spreads over
+       the chains that pass near it, and the eight core chains grow from 1,371 or 1,372
+       flops to 1,371 to 1,378, within 0.5% of each other. Joining the shortest chains
+       instead kept them within one flop, but took scan wires of up to 1,300 um across the
+       band, whose slews and antennas the repair did not clear. Scan-in and scan-out stay
+       at their pins.
    * - Routing
      - Incremental global route, then detailed route of the new and cut nets. Antenna and
        slew misses on those nets are mended at their cause by the script (a diode at the

@@ -83,3 +83,75 @@ known limits of the release, each written down in the record named:
   the neighbours assume (design review, row P5, and the integration notes).
 * No bench run places a core reset in the last pixels of a frame (design review, row S1),
   and the mutants that survive are argued in the testbench's notes.
+
+Release 1.1
+===========
+
+Release 1.1 adds the ECO revision: the final revision of release 1.0 with the register
+``FILL_LIMIT`` (0x08), which sets the longest run of holes that is filled, and ``ID``
+[7:0] = 0x02. It is a functional ECO on the routed final revision of 1.0, so it keeps that
+revision's outline, pins, SRAMs and the place of every cell, and release 1.0 stays as it
+is: its RTL and scripts are unchanged, and ``make`` rebuilds its databases as before.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - RTL
+     - ``eco/rtl.patch``, applied by ``make eco_src`` to a copy of ``rtl/`` and
+       ``rtl_final/`` under ``build/eco/src``: the units ``vse_fill_limit_regs`` and
+       ``vse_fill_limit`` and their wiring (*Romansh-VSE specification*, section "ECO
+       revision")
+   * - Testbench
+     - ``eco/bench.patch`` for the ECO revision (ID, ``FILL_LIMIT`` in the register map
+       check, the run ``+test=fill_limit`` with the cases in ``tests/cases/eco``); the
+       core reset in a frame's last pixels joins ``+test=core_reset`` of every revision
+   * - Layout
+     - ``scripts/eco_patch.py`` plans the patch and ``flow/patch.tcl`` applies it to the
+       routed final revision (``make layout_eco``)
+   * - Sign-off
+     - ``signoff/romansh_vse_eco.toml`` with the ``[frozen]`` table and the ECO's goals;
+       the settings shared by every revision are in ``signoff/romansh_vse.common.toml``
+
+The patch added 134 cells (123 of the patch, 25 of them registers, and 11 of repair),
+removed 15 (the old read data logic of ``rdata_hold[5:0]``), moved none and routed 289
+nets anew, which sign-off counts as 854 rerouted nets with their neighbours (record
+``runs/eco_fill_limit.rst``).
+
+Rebuilding
+----------
+
+``make signoff`` builds and signs off all three: the base and final revisions of 1.0 and the
+ECO revision, then the own checks and the views of each. ``make layout_eco`` alone needs the
+final revision's routed layout, which it builds first. ``signoff run
+signoff/romansh_vse_eco.toml --release`` judges the ECO revision's release bars.
+
+Status
+------
+
+The ECO revision is signed off in the working build of this release's commit: one whole
+sign-off run passed every item but ``record`` (run eco-fill), the run with ``--record``
+passed, and the own checks on it passed (scan shift, four-state reset, clock insertion at
+ss and ff, utilization 47.0 % in the shared outline, and pins, SRAMs, die and core equal to
+the base revision's).
+
+Not run yet: ``make signoff`` from a clean checkout for release 1.1, the views of the ECO
+revision with their check against the final revision's LEF, and ``signoff run --release``
+on the ECO configuration. Release 1.1 is therefore not released, and its record
+``runs/release_1_1.rst`` does not exist yet.
+
+Open items
+----------
+
+* The release run above, and the view check of the ECO revision's LEF against 1.0's.
+* The core scan chains are 1,371 to 1,378 flops, within 0.5 % of each other, not within
+  two flops (design review, row E2).
+* The ECO stage adds no diode of its own before routing; the router's layer changes
+  cleared every antenna on this patch (record ``runs/eco_fill_limit.rst``).
+* The limits of release 1.0 above still hold for the ECO revision, with its hold margin at
+  ff at +0.033 ns and its clock insertion delay at 3.298 ns at ss.

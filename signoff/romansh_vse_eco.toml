@@ -34,3 +34,9 @@ max = 15
 [[goal]]
 figure = "cells_added"
 max = 186
+
+# The patch changes the pins of about 290 nets; the router also moves wires of their
+# neighbours, which sign-off counts as rerouted too (854 on run eco-fill).
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

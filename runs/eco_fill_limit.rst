@@ -1,0 +1,120 @@
+ECO of the fill limit on the final revision
+==========================================
+
+Run eco-fill is the ECO revision built by ``make layout_eco`` from the routed final revision
+of release 1.0 (the layout of ``make layout_final``, equal to route-a4-final's) and the
+patched RTL of ``eco/rtl.patch``, with the stage scripts of this record's commit. The plan
+took 8 s and the patch stage 50 s. One whole sign-off run followed, then one with
+``--record``, and the project's own checks.
+
+The change
+----------
+
+``scripts/eco_patch.py`` simulated the routed netlist and the patched synthesis from the same
+random register and input values, three times (two uniform seeds and one biased towards 0
+or 1 per source, so that wide decodes are set as well). It found 12 registers whose next
+state changed, ``u_fill.run_length[5:0]`` and ``u_crossing.u_core.rdata_hold[5:0]``, and the
+25 new registers. The patch is the patched netlist's fan-in of those end points back to 72
+start nets with the same signatures::
+
+    eco_patch: 25 new registers, 12 changed, 0 removed
+    eco_patch: core chain lengths 1378 1378 1377 1377 1373 1372 1371 1371, scan links up to 203 um
+    eco_patch: added_registers 25, changed_registers 12, new_cells 123, logic_cells 98, removed_cells 15, taps 72
+
+The run counter's old next value is a tap, so the filler keeps its logic and only its six D
+inputs move to the new unit. The register file's read byte is not a net of the start
+(synthesis had merged its last stage into the read data hold's logic), so the patch rebuilds
+that stage for bits 5 to 0 and the 15 start cells that served it lose their loads and go.
+They are the only removed cells, listed under ``except`` of the frozen table.
+
+Three trials failed before this run and set the script's rules.
+
+* A tap on the commit load matched a start net that lacked the frame start term, because
+  random values almost never raise a frame start. Sign-off's equivalence check failed on
+  ``u_regs.u_fill_limit.frame_live[5:0]``. A net whose fan-in holds a term that no run of
+  the three sets (fewer than 64 of 65,536 values either way) is now never tapped and is
+  built anew from the patched netlist.
+* Three new registers on one clock leaf, or a register placed 330 um from its leaf, gave
+  clock slews of 0.17 to 0.20 ns at tt against 0.15 ns. Each register now joins the leaf
+  whose buffer is nearest, one on a leaf, and is placed beside that buffer.
+* Joining the shortest scan chains took scan wires of up to 1,300 um across the band and
+  left one antenna net (3,137 against 3,130 on met4) and four slew and load misses. Each
+  chain near the patch now takes six new registers at most (design review, row E2).
+
+Before and after
+----------------
+
+Figures of the final revision are those of route-a4-final in ``runs/signoff.csv``; those of
+the ECO revision come from run eco-fill and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Final revision (1.0)
+     - ECO revision
+   * - cells added, removed, moved, resized
+     -
+     - 134 (123 of the patch, 11 of repair), 15, 0, 0
+   * - nets routed anew by the stage, counted as rerouted by sign-off
+     -
+     - 289 (264 of the patch, 25 of repair), 854
+   * - synthesized cells (after scan, utilization)
+     - 21,650 (46.8 %)
+     - 21,828 (47.0 %)
+   * - worst setup slack, ss, both modes
+     - +0.654 ns
+     - +0.708 ns
+   * - worst hold slack, ff
+     - +0.033 ns
+     - +0.033 ns
+   * - clock insertion delay at ss: latest, mean, skew
+     - 3.294, 2.984, 0.494 ns
+     - 3.298, 2.990, 0.493 ns
+   * - clock insertion delay at ff: latest
+     - 1.214 ns
+     - 1.215 ns
+   * - power on the workload, tt
+     - 102.1 mW
+     - 102.2 mW
+   * - static IR drop, each rail
+     - 0.057 %
+     - 0.057 % (1.02 mV)
+   * - scan chains on clk
+     - 8 x 1,371 to 1,372
+     - 8 x 1,371 to 1,378
+
+The whole sign-off run passed 30 items, with rebuilt, levels and faults not applicable, and
+failed only ``record``, since ``runs/signoff.csv`` had no row for the revision yet::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        8 of 8 items passed
+    ERROR record       0 of 1 items passed
+    figures: ... power_mw=102.24 period_ns=13.333 setup_slack_ns=0.70843 hold_slack_ns=0.033042
+
+The own checks on the ECO revision (``make own_checks_eco``) passed: scan shift through all
+nine chains, the four-state reset check on the patched RTL and netlist, the clock insertion
+delay at ss and ff, utilization in the shared outline and the comparison of its pins, SRAMs,
+die and core with the base revision::
+
+    PASS scan shift: 9 chains, 11055 flops, each pattern out after exactly its chain's length
+    PASS clock latency ss_100C_1v60: insertion delay 3.298 ns within 3.5 ns, mean 2.990 ns, skew 0.493 ns
+    PASS final utilization: 47.0 % (372108 um2 of 21828 cells after scan in the same outline), at most 48 %
+
+The layout picture ``doc/eco_patch.png`` shows the band from the register file to the
+filler, with the patch's cells highlighted: the register unit beside ``u_regs`` and the
+filler unit beside the run counter, with single registers beside their clock leaves.
+
+Open
+----
+
+* The core chains are 1,371 to 1,378 flops, within 0.5 % of each other, not within the two
+  flops that the flow keeps (design review, row E2).
+* Antenna and slew on the rerouted nets came out clean without a diode of the stage's own.
+  The router changed layers at 11 pins on its own (``GRT-0302``). The stage has no rule yet
+  that adds a diode at a gate before routing, so a larger patch may need one.
+* Hold at ff stays at +0.033 ns, set by start paths that the patch does not touch.

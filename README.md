@@ -6,8 +6,9 @@ viewpoint between them: a line memory per view, boundary detection and dilation,
 scaling, a forward-warp window per view with a depth test, a blender and a 4:2:2 output with a
 hole flag. It runs on one 75 MHz core clock at one output pixel per cycle, with a 25 MHz
 register port. The block is `romansh_vse`, flat, in sky130 (sky130_fd_sc_hd) with eight
-512x32 SRAMs, in two revisions in one outline: the base revision flags holes, and the final
-revision also fills runs of up to 32 holes.
+512x32 SRAMs, in revisions that share one outline: the base revision flags holes, the final
+revision also fills runs of up to 32 holes, and the ECO revision (release 1.1) is the final
+revision with a programmable fill limit, patched on its routed layout.
 
 ![Routed layout of the final revision](doc/layout.png)
 
@@ -18,6 +19,22 @@ register port north and the clock, reset and scan pins south.
 
 ## Status
 
+Release 1.1 (the ECO revision) is **not released yet**. The ECO revision passed one whole
+sign-off run on every item but `record` (run eco-fill), then the run with `--record`, and
+the project's own checks, in the working build of its commit; `make signoff` from a clean
+checkout, its views and `signoff run --release` on it have not been run (see
+[doc/release.rst](doc/release.rst), section "Release 1.1"). Its figures are in the table's
+last column, and [runs/eco_fill_limit.rst](runs/eco_fill_limit.rst) records the change:
+134 cells added, 15 removed, none moved.
+
+![ECO cells in the band between the register file and the filler](doc/eco_patch.png)
+
+The picture is drawn by `flow/patch_picture.tcl` from the ECO revision of run eco-fill, with
+the patch's cells highlighted: the register unit beside the register file (left) and the
+filler unit beside the run counter (right).
+
+Release 1.0:
+
 Both revisions are **signed off**, and this is release 1.0 (commit cd83e3e, see
 [doc/release.rst](doc/release.rst)). `make signoff` from a clean checkout of that commit gave
 SIGNOFF PASS on the base and the final revision with every item passing, the project's own
@@ -26,28 +43,29 @@ checks passed on both, and `signoff run --release` gave SIGNOFF PASS on each (re
 figures on a typical-only view, the antenna repair's margin, the margins left) are listed in
 the release notes.
 
-| target (the specification's) | base revision | final revision | run |
-|---|---|---|---|
-| core clock 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | +0.553 ns worst setup slack, extracted, both modes | +0.654 ns | route-a4 |
-| hold at ss and ff, 50 ps uncertainty | +0.071 ns worst (ff_n40C_1v95) | +0.033 ns | route-a4 |
-| register port clock 25 MHz, 1.0 ns uncertainty | met in both modes | met in both modes | route-a4 |
-| core clock insertion delay at most 3.5 ns | 3.137 ns latest, 2.878 ns mean at ss; 1.162 ns at ff | 3.294 ns latest, 2.984 ns mean at ss; 1.214 ns at ff | route-a4, own check |
-| port budgets 6.0 / 8.7 / 16 ns from the mean clock arrival | met; port registers within 0.182 ns of the mean | met; within 0.190 ns of the mean | route-a4 |
-| one output pixel per cycle (limit 0.999) | 1.0000 in the workload run | 1.0000 | bench |
-| about 36,000 cells | 20,320 synthesized at MAX_DISP 64, 26,840 placed with tree and repair; the plan's figure is corrected to the measured one and nothing is added | 21,650 synthesized, 29,055 placed | synth-64, route-a4 |
-| outline about 2:1 (die 1.8 to 2.2, 3.35 to 3.60 mm2), fixed at RTL freeze | die 2,746.20 x 1,275.68 um, 2.153:1, 3.503 mm2 | the same outline | floorplan-a, route-a4 |
-| base netlist at 44%, final at most 48% (after scan, over the placeable area) | 43.5% | 46.8% | own check |
-| every pin and SRAM at the same place in both revisions | 189 pins, 8 SRAMs, die and core the same | | own check |
-| routing met1 to met5, grid on met4 and met5 | signals on met1 to met4, clock and grid up to met5; no antenna net, no DRC marker, LVS clean | the same: no antenna net, no DRC marker, LVS clean | route-a4 |
-| slew, capacitance, fanout | no pin over | no pin over | route-a4 |
-| static IR drop within 3% per rail, 5 mW per SRAM | 0.057% (1.0 mV) | 0.057% (1.0 mV) | route-a4 |
-| scan: eight clk chains, one clk_reg chain | 8 x 1,274 to 1,275 flops, 1 x 58; every chain shifts | 8 x 1,371 to 1,372, 1 x 58; every chain shifts | own check |
-| no control output unknown after reset | passes on RTL and netlist | passes on RTL and netlist | own check |
-| power on the workload | 96.4 mW (56.3 mW of it in the SRAMs, an estimate) | 102.1 mW (56.3 mW in the SRAMs) | route-a4 |
+| target (the specification's) | base revision | final revision | ECO revision | run |
+|---|---|---|---|---|
+| core clock 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | +0.553 ns worst setup slack, extracted, both modes | +0.654 ns | +0.708 ns | route-a4, eco-fill |
+| hold at ss and ff, 50 ps uncertainty | +0.071 ns worst (ff_n40C_1v95) | +0.033 ns | +0.033 ns | route-a4, eco-fill |
+| register port clock 25 MHz, 1.0 ns uncertainty | met in both modes | met in both modes | met in both modes | route-a4, eco-fill |
+| core clock insertion delay at most 3.5 ns | 3.137 ns latest, 2.878 ns mean at ss; 1.162 ns at ff | 3.294 ns latest, 2.984 ns mean at ss; 1.214 ns at ff | 3.298 ns latest, 2.990 ns mean at ss; 1.215 ns at ff | route-a4, own check, eco-fill |
+| port budgets 6.0 / 8.7 / 16 ns from the mean clock arrival | met; port registers within 0.182 ns of the mean | met; within 0.190 ns of the mean | met | route-a4, eco-fill |
+| one output pixel per cycle (limit 0.999) | 1.0000 in the workload run | 1.0000 | 1.0000 | bench |
+| about 36,000 cells | 20,320 synthesized at MAX_DISP 64, 26,840 placed with tree and repair; the plan's figure is corrected to the measured one and nothing is added | 21,650 synthesized, 29,055 placed | 21,828 synthesized; 134 cells added to the final revision, 15 removed, none moved | synth-64, route-a4, eco-fill |
+| outline about 2:1 (die 1.8 to 2.2, 3.35 to 3.60 mm2), fixed at RTL freeze | die 2,746.20 x 1,275.68 um, 2.153:1, 3.503 mm2 | the same outline | the same outline | floorplan-a, route-a4, eco-fill |
+| base netlist at 44%, final at most 48% (after scan, over the placeable area) | 43.5% | 46.8% | 47.0% | own check, eco-fill |
+| every pin and SRAM at the same place in both revisions | 189 pins, 8 SRAMs, die and core the same |  | the same as the base revision | own check, eco-fill |
+| routing met1 to met5, grid on met4 and met5 | signals on met1 to met4, clock and grid up to met5; no antenna net, no DRC marker, LVS clean | the same: no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | route-a4, eco-fill |
+| slew, capacitance, fanout | no pin over | no pin over | no pin over | route-a4, eco-fill |
+| static IR drop within 3% per rail, 5 mW per SRAM | 0.057% (1.0 mV) | 0.057% (1.0 mV) | 0.057% (1.0 mV) | route-a4, eco-fill |
+| scan: eight clk chains, one clk_reg chain | 8 x 1,274 to 1,275 flops, 1 x 58; every chain shifts | 8 x 1,371 to 1,372, 1 x 58; every chain shifts | 8 x 1,371 to 1,378, 1 x 58; every chain shifts | own check, eco-fill |
+| no control output unknown after reset | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | own check, eco-fill |
+| power on the workload | 96.4 mW (56.3 mW of it in the SRAMs, an estimate) | 102.1 mW (56.3 mW in the SRAMs) | 102.2 mW (56.3 mW in the SRAMs) | route-a4, eco-fill |
 
-The figures come from the whole sign-off runs of route-a4 (commit 6524956) and the
-project's own checks on the same layouts. Runs are listed in [runs/runs.csv](runs/runs.csv),
-with a record of each in `runs/`; the sign-off figures of both revisions are in
+The base and final figures come from the whole sign-off runs of route-a4 (commit 6524956)
+and the project's own checks on the same layouts; the ECO figures from run eco-fill (the
+commit that adds `runs/eco_fill_limit.rst`) and its own checks. Runs are listed in [runs/runs.csv](runs/runs.csv),
+with a record of each in `runs/`; the sign-off figures of every revision are in
 `runs/signoff.csv`. Timing through the SRAMs rests on their typical-only view and is an
 estimate.
 
