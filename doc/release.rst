@@ -136,19 +136,29 @@ Status
 
 The ECO revision is signed off in the working build of this release's commit: one whole
 sign-off run passed every item but ``record`` (run eco-fill), the run with ``--record``
-passed, and the own checks on it passed (scan shift, four-state reset, clock insertion at
+gave SIGNOFF PASS (30 items), and the own checks on it passed (scan shift, four-state reset, clock insertion at
 ss and ff, utilization 47.0 % in the shared outline, and pins, SRAMs, die and core equal to
 the base revision's).
 
-Not run yet: ``make signoff`` from a clean checkout for release 1.1, the views of the ECO
-revision with their check against the final revision's LEF, and ``signoff run --release``
-on the ECO configuration. Release 1.1 is therefore not released, and its record
+The views of the ECO revision (``make views_eco``) were built in the same working build and
+passed their check (13 items). Its LEF was read against the final revision's: the size and
+every pin are equal, and the obstructions differ on met2 (1,247 rectangles against 1,250)
+and met4 (697 against 702), where the abstract follows the rerouted wires. No script of the
+project compares the two LEFs yet.
+
+Not run yet: ``make signoff`` from a clean checkout for release 1.1 and ``signoff run
+--release`` on the ECO configuration. Release 1.1 is therefore not released, and its record
 ``runs/release_1_1.rst`` does not exist yet.
 
 Open items
 ----------
 
-* The release run above, and the view check of the ECO revision's LEF against 1.0's.
+* The release run above, and a check of the ECO revision's LEF against 1.0's.
+* The ECO revision at ``FILL_LIMIT`` 32 is shown to equal the final revision by the same
+  pixel sequences and the same cycle counts in every bench run, not by a cycle-by-cycle
+  comparison of the outputs.
+* The mutants that survive on the patched RTL (the four of release 1.0 and two of a
+  second draw) are argued in the testbench's notes, not caught by a test.
 * The core scan chains are 1,371 to 1,378 flops, within 0.5 % of each other, not within
   two flops (design review, row E2).
 * The ECO stage adds no diode of its own before routing; the router's layer changes

@@ -20,7 +20,7 @@ register port north and the clock, reset and scan pins south.
 ## Status
 
 Release 1.1 (the ECO revision) is **not released yet**. The ECO revision passed one whole
-sign-off run on every item but `record` (run eco-fill), then the run with `--record`, and
+sign-off run on every item but `record` (run eco-fill), then the run with `--record` (SIGNOFF PASS, 30 items), and
 the project's own checks, in the working build of its commit; `make signoff` from a clean
 checkout, its views and `signoff run --release` on it have not been run (see
 [doc/release.rst](doc/release.rst), section "Release 1.1"). Its figures are in the table's
