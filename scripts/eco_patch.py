@@ -479,7 +479,7 @@ def main():
                 for net in cell_nets[cell].values():
                     if net in chosen:
                         fixed.extend(net_places(chosen[net]))
-                    for other in net_cells[net]:
+                    for other in sorted(net_cells[net], key=str):
                         if isinstance(other, tuple):
                             fixed.append(place_of(other[1]))
                         elif other != cell and other in location:
@@ -504,7 +504,7 @@ def main():
 
     homes = {cell: home(cell) for cell in new_cells}
     for net, matches in taps.items():
-        users = [homes[c] for c in net_cells[net] if not isinstance(c, tuple) and homes.get(c)]
+        users = [homes[c] for c in sorted(net_cells[net], key=str) if not isinstance(c, tuple) and homes.get(c)]
         if not users or len(matches) == 1:
             continue
         centre = (sum(p[0] for p in users) / len(users), sum(p[1] for p in users) / len(users))
@@ -536,7 +536,7 @@ def main():
     for register in sorted(added, key=lambda r: location[patched_registers[r]]):
         cell = patched_registers[register]
         clock = patched.cells[cell][1]['CLK']
-        leaves = [leaf for leaf in leaves_of[clock] if leaf not in synchronizer_leaves
+        leaves = [leaf for leaf in sorted(leaves_of[clock]) if leaf not in synchronizer_leaves
                   and added_sinks[leaf] < args.leaf_sinks and start.driver.get(leaf)
                   and places.get(start.driver[leaf][0])]
         if not leaves:
@@ -571,7 +571,7 @@ def main():
             next_flop[cell] = following[0][0]
             if following[0][1]:
                 direct.add(cell)
-    heads = set(next_flop) - set(next_flop.values())
+    heads = sorted(set(next_flop) - set(next_flop.values()))
     chain_of = {}
     for head in heads:
         cell, members = head, []
@@ -589,7 +589,7 @@ def main():
         cell = patched_registers[register]
         here = location[cell]
         pick = [h for h in heads if lengths[h] >= args.core_chain and joined[h] < args.chain_add]
-        after = min((c for c in direct if chain_of.get(c) in pick and c not in cut),
+        after = min((c for c in sorted(direct) if chain_of.get(c) in pick and c not in cut),
                     key=lambda c: math.hypot(places[c][0] - here[0], places[c][1] - here[1]))
         chains.append({'after': after, 'before': next_flop[after], 'cells': [cell],
                        'enable': start.cells[after][1]['SCE']})
