@@ -401,7 +401,7 @@ endef
 views: $(VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --def $(FLOW)/final.def --lef $(VIEWS)/$(TOP).lef \
 	  $(addprefix --liberty ,$(VIEW_LIBS)) --model-sdc $(VIEWS)/$(TOP)_model.sdc \
-	  $(VIEW_TIMERS) 2>&1 | tee $(VIEWS)/check_views.log
+	  $(if $(VIEW_REFERENCE),--reference-lef $(VIEW_REFERENCE)) $(VIEW_TIMERS) 2>&1 | tee $(VIEWS)/check_views.log
 
 $(VIEW_LAYOUT):
 	@echo "$@ is missing: the views are written from a routed layout, which make layout FLOW=$(FLOW) builds"; exit 1
@@ -438,7 +438,8 @@ views_bad:
 	@mkdir -p $(OWN)
 	if python3 scripts/check_views.py --def tests/cases/views_bad/layout.def --lef tests/cases/views_bad/abstract.lef \
 	  --liberty tests/cases/views_bad/model.lib --liberty tests/cases/views_bad/missing.lib \
-	  --model-sdc tests/cases/views_bad/model.sdc $(VIEW_TIMERS) > $(OWN)/views_bad.log 2>&1; then \
+	  --model-sdc tests/cases/views_bad/model.sdc --reference-lef tests/cases/views_bad/reference.lef \
+	  $(VIEW_TIMERS) > $(OWN)/views_bad.log 2>&1; then \
 	  echo "check_views passed the bad views"; exit 1; fi
 	grep -q '^FAIL lef size: SIZE 80 BY 60, die 80 by 50 um' $(OWN)/views_bad.log
 	grep -q '^FAIL lef pins: .*out_valid missing' $(OWN)/views_bad.log
@@ -448,13 +449,15 @@ views_bad:
 	grep -q '^FAIL timer model.lib (.*): .*furlong' $(OWN)/views_bad.log
 	grep -q "^FAIL model constraints model.sdc: line 8: unparsed command 'source'; set_driving_cell on clock port clk " \
 	  $(OWN)/views_bad.log
+	grep -q '^FAIL lef reference: in_data\[1\] differs from reference.lef in use or shapes' $(OWN)/views_bad.log
 	@echo "check_views fails on the bad views, as it should"
 
 views_final:
 	$(MAKE) views $(FINAL_ARGS)
 
-views_eco:
-	$(MAKE) views $(ECO_ARGS)
+# The ECO revision replaces the final one, so its abstract is checked against the final's too.
+views_eco: views_final
+	$(MAKE) views $(ECO_ARGS) VIEW_REFERENCE=build/views/final/$(TOP).lef
 
 # The README's picture: the final revision's layout, scaled
 picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/final.def

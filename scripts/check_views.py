@@ -361,6 +361,40 @@ class Checker:
                     f"{' '.join(natural(abstract.obstructions))}" if count else "the abstract has no pin shapes")
         return abstract
 
+    def reference(self, path, abstract):
+        """The abstract against that of the revision it replaces: size and pins must be equal,
+        and each layer whose obstructions differ is named with its change of area."""
+        try:
+            other = Abstract(path, self.top)
+        except ViewError as error:
+            self.report("lef reference", False, str(error))
+            return
+        if abstract is None:
+            self.report("lef reference", False, "the abstract can't be read")
+            return
+        faults = []
+        if (abstract.size, abstract.origin) != (other.size, other.origin):
+            faults.append(f"SIZE {abstract.size[0] / GRID:g} BY {abstract.size[1] / GRID:g}, "
+                          f"{other.size[0] / GRID:g} BY {other.size[1] / GRID:g} in {Path(path).name}")
+        faults.extend(compare_pins({name: pin["direction"] or "none" for name, pin in other.pins.items()},
+                                   {name: pin["direction"] or "none" for name, pin in abstract.pins.items()},
+                                   Path(path).name))
+        for name in natural(abstract.pins.keys() & other.pins.keys()):
+            if abstract.pins[name] != other.pins[name]:
+                faults.append(f"{name} differs from {Path(path).name} in use or shapes")
+        changed = []
+        for layer in natural(abstract.obstructions.keys() | other.obstructions.keys()):
+            mine, theirs = abstract.obstructions.get(layer, []), other.obstructions.get(layer, [])
+            if sorted(mine) != sorted(theirs):
+                area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in mine)
+                area -= sum((box[2] - box[0]) * (box[3] - box[1]) for box in theirs)
+                changed.append(f"{layer} ({len(mine)} rectangles against {len(theirs)}, "
+                               f"{area / GRID / GRID:+.1f} um2 covered)")
+        detail = (f"size and {len(abstract.pins)} pins equal to {Path(path).name}; "
+                  + (f"obstructions differ on {', '.join(changed)}, where the routed wires differ"
+                     if changed else "obstructions equal"))
+        self.report("lef reference", not faults, shown(faults) if faults else detail)
+
     def model(self, path, abstract):
         """Pins, supplies and arcs of a timing model against the abstract."""
         label = f"liberty {Path(path).name}"
@@ -476,10 +510,13 @@ def main():
     parser.add_argument("--model-sdc", action="append", default=[], help="constraints that the models were written from")
     parser.add_argument("--timer", action="append", default=[], help="timer command that takes a Tcl script last")
     parser.add_argument("--top", default="romansh_vse")
+    parser.add_argument("--reference-lef", help="abstract of the revision that this one replaces")
     args = parser.parse_args()
 
     checker = Checker(args.top)
     abstract = checker.abstract(args.layout, args.lef)
+    if args.reference_lef:
+        checker.reference(args.reference_lef, abstract)
     if not args.liberty:
         checker.report("liberty", False, "no timing model given")
     for path in args.liberty:
