@@ -120,7 +120,7 @@ What changed
 
 The patch added 134 cells (123 of the patch, 25 of them registers, and 11 of repair),
 removed 15 (the old read data logic of ``rdata_hold[5:0]``), moved none and routed 289
-nets anew, which sign-off counts as 854 rerouted nets with their neighbours (record
+nets anew, which sign-off counts as 886 rerouted nets with their neighbours (record
 ``runs/eco_fill_limit.rst``).
 
 Rebuilding
@@ -134,17 +134,16 @@ signoff/romansh_vse_eco.toml --release`` judges the ECO revision's release bars.
 Status
 ------
 
-The ECO revision is signed off in the working build of this release's commit: one whole
-sign-off run passed every item but ``record`` (run eco-fill), the run with ``--record``
-gave SIGNOFF PASS (30 items), and the own checks on it passed (scan shift, four-state reset, clock insertion at
-ss and ff, utilization 47.0 % in the shared outline, and pins, SRAMs, die and core equal to
-the base revision's).
+The ECO revision is signed off in the working build of commit 6fdb422: the whole sign-off
+run with ``--record`` gave SIGNOFF PASS (30 items, run eco-fill), and the own checks on it
+passed (scan shift, four-state reset, clock insertion at ss and ff, utilization 47.0 % in
+the shared outline, and pins, SRAMs, die and core equal to the base revision's).
 
 The views of the ECO revision (``make views_eco``) were built in the same working build and
-passed their check (13 items). Its LEF was read against the final revision's: the size and
-every pin are equal, and the obstructions differ on met2 (1,247 rectangles against 1,250)
-and met4 (697 against 702), where the abstract follows the rerouted wires. No script of the
-project compares the two LEFs yet.
+passed their check (14 items), which now includes the abstract against the final
+revision's: the size and all 189 pins are equal, and the obstructions differ on met2 (1,248
+rectangles against 1,250) and met4 (697 against 702), where the abstract follows the
+rerouted wires.
 
 Not run yet: ``make signoff`` from a clean checkout for release 1.1 and ``signoff run
 --release`` on the ECO configuration. Release 1.1 is therefore not released, and its record
@@ -153,7 +152,7 @@ Not run yet: ``make signoff`` from a clean checkout for release 1.1 and ``signof
 Open items
 ----------
 
-* The release run above, and a check of the ECO revision's LEF against 1.0's.
+* The release run above.
 * The ECO revision at ``FILL_LIMIT`` 32 is shown to equal the final revision by the same
   pixel sequences and the same cycle counts in every bench run, not by a cycle-by-cycle
   comparison of the outputs.
@@ -164,4 +163,4 @@ Open items
 * The ECO stage adds no diode of its own before routing; the router's layer changes
   cleared every antenna on this patch (record ``runs/eco_fill_limit.rst``).
 * The limits of release 1.0 above still hold for the ECO revision, with its hold margin at
-  ff at +0.033 ns and its clock insertion delay at 3.298 ns at ss.
+  ff at +0.033 ns and its clock insertion delay at 3.299 ns at ss.

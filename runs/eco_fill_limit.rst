@@ -3,9 +3,9 @@ ECO of the fill limit on the final revision
 
 Run eco-fill is the ECO revision built by ``make layout_eco`` from the routed final revision
 of release 1.0 (the layout of ``make layout_final``, equal to route-a4-final's) and the
-patched RTL of ``eco/rtl.patch``, with the stage scripts of this record's commit. The plan
-took 8 s and the patch stage 50 s. One whole sign-off run followed, then one with
-``--record``, and the project's own checks.
+patched RTL of ``eco/rtl.patch``, with the stage scripts of commit 6fdb422. The plan took
+15 s and the patch stage 50 s. One whole sign-off run with ``--record`` followed, and the
+project's own checks.
 
 The change
 ----------
@@ -40,6 +40,14 @@ Three trials failed before this run and set the script's rules.
 * Joining the shortest scan chains took scan wires of up to 1,300 um across the band and
   left one antenna net (3,137 against 3,130 on met4) and four slew and load misses. Each
   chain near the patch now takes six new registers at most (design review, row E2).
+  Swapping the tails of chains that pass close to each other then evened them to 1,373 to
+  1,376 flops with links of at most 87 um, but a chain would then end at another chain's
+  scan-out pin, so that trial was not taken.
+* Two runs of the plan picked different clock leaves and scan links where two distances
+  were equal, because the script took them from sets of names. Every choice now runs over
+  a sorted list, and two plans under different hash seeds and the two patched DEFs built
+  from them are byte-equal (commit 6fdb422). The first whole sign-off (commit 19884f3) was
+  on such a layout; it passed every item but ``record``.
 
 Before and after
 ----------------
@@ -59,22 +67,22 @@ the ECO revision come from run eco-fill and its own checks.
      - 134 (123 of the patch, 11 of repair), 15, 0, 0
    * - nets routed anew by the stage, counted as rerouted by sign-off
      -
-     - 289 (264 of the patch, 25 of repair), 854
+     - 289 (264 of the patch, 25 of repair), 886
    * - synthesized cells (after scan, utilization)
      - 21,650 (46.8 %)
      - 21,828 (47.0 %)
    * - worst setup slack, ss, both modes
      - +0.654 ns
-     - +0.708 ns
+     - +0.705 ns
    * - worst hold slack, ff
      - +0.033 ns
      - +0.033 ns
    * - clock insertion delay at ss: latest, mean, skew
      - 3.294, 2.984, 0.494 ns
-     - 3.298, 2.990, 0.493 ns
+     - 3.299, 2.989, 0.494 ns
    * - clock insertion delay at ff: latest
      - 1.214 ns
-     - 1.215 ns
+     - 1.216 ns
    * - power on the workload, tt
      - 102.1 mW
      - 102.2 mW
@@ -85,16 +93,17 @@ the ECO revision come from run eco-fill and its own checks.
      - 8 x 1,371 to 1,372
      - 8 x 1,371 to 1,378
 
-The whole sign-off run passed 30 items, with rebuilt, levels and faults not applicable, and
-failed only ``record``, since ``runs/signoff.csv`` had no row for the revision yet::
+The whole sign-off run with ``--record`` passed 30 items, with rebuilt, levels, faults and
+record not applicable, and wrote the revision's figures to ``runs/signoff.csv``::
 
     PASS  frozen       5 of 5 items passed
     PASS  equiv        6 of 6 items passed
     PASS  antenna      1 of 1 items passed
     PASS  clocks       16 of 16 items passed
-    PASS  goals        8 of 8 items passed
-    ERROR record       0 of 1 items passed
-    figures: ... power_mw=102.24 period_ns=13.333 setup_slack_ns=0.70843 hold_slack_ns=0.033042
+    PASS  goals        9 of 9 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=102.24 period_ns=13.333 setup_slack_ns=0.70511 hold_slack_ns=0.033083
+    SIGNOFF PASS romansh_vse-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The own checks on the ECO revision (``make own_checks_eco``) passed: scan shift through all
 nine chains, the four-state reset check on the patched RTL and netlist, the clock insertion
@@ -102,7 +111,7 @@ delay at ss and ff, utilization in the shared outline and the comparison of its 
 die and core with the base revision::
 
     PASS scan shift: 9 chains, 11055 flops, each pattern out after exactly its chain's length
-    PASS clock latency ss_100C_1v60: insertion delay 3.298 ns within 3.5 ns, mean 2.990 ns, skew 0.493 ns
+    PASS clock latency ss_100C_1v60: insertion delay 3.299 ns within 3.5 ns, mean 2.989 ns, skew 0.494 ns
     PASS final utilization: 47.0 % (372108 um2 of 21828 cells after scan in the same outline), at most 48 %
 
 The layout picture ``doc/eco_patch.png`` shows the band from the register file to the

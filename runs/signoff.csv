@@ -17,20 +17,20 @@ romansh_vse,timed_endpoints,43162
 romansh_vse,wire_length_um,1.88461e+06
 romansh_vse-eco,bench_cycles,21193
 romansh_vse-eco,bench_out_pixels_per_cycle,1
-romansh_vse-eco,cell_area_um2,447347
+romansh_vse-eco,cell_area_um2,447344
 romansh_vse-eco,core_area_um2,3.41814e+06
 romansh_vse-eco,die_area_um2,3.50327e+06
 romansh_vse-eco,die_aspect,2.15273
 romansh_vse-eco,excepted_endpoints,788
 romansh_vse-eco,exceptions,8
-romansh_vse-eco,hold_slack_ns,0.033042
+romansh_vse-eco,hold_slack_ns,0.033083
 romansh_vse-eco,max_delays_ns,13.333
 romansh_vse-eco,period_ns,13.333
 romansh_vse-eco,power_mw,102.238
-romansh_vse-eco,setup_slack_ns,0.708432
+romansh_vse-eco,setup_slack_ns,0.705113
 romansh_vse-eco,synth_cells,21828
 romansh_vse-eco,timed_endpoints,46464
-romansh_vse-eco,wire_length_um,2.13601e+06
+romansh_vse-eco,wire_length_um,2.13605e+06
 romansh_vse-final,bench_cycles,21193
 romansh_vse-final,bench_out_pixels_per_cycle,1
 romansh_vse-final,cell_area_um2,446049

@@ -36,7 +36,7 @@ figure = "cells_added"
 max = 186
 
 # The patch changes the pins of about 290 nets; the router also moves wires of their
-# neighbours, which sign-off counts as rerouted too (854 on run eco-fill).
+# neighbours, which sign-off counts as rerouted too (886 on run eco-fill).
 [[goal]]
 figure = "nets_rerouted"
 max = 1000

@@ -19,10 +19,10 @@ register port north and the clock, reset and scan pins south.
 
 ## Status
 
-Release 1.1 (the ECO revision) is **not released yet**. The ECO revision passed one whole
-sign-off run on every item but `record` (run eco-fill), then the run with `--record` (SIGNOFF PASS, 30 items), and
-the project's own checks, in the working build of its commit; `make signoff` from a clean
-checkout, its views and `signoff run --release` on it have not been run (see
+Release 1.1 (the ECO revision) is **not released yet**. The ECO revision gave SIGNOFF PASS
+(30 items) in one whole sign-off run with `--record` (run eco-fill, commit 6fdb422), and the
+project's own checks and its views passed in the same working build; `make signoff` from a
+clean checkout and `signoff run --release` on it have not been run yet (see
 [doc/release.rst](doc/release.rst), section "Release 1.1"). Its figures are in the table's
 last column, and [runs/eco_fill_limit.rst](runs/eco_fill_limit.rst) records the change:
 134 cells added, 15 removed, none moved.
@@ -45,10 +45,10 @@ the release notes.
 
 | target (the specification's) | base revision | final revision | ECO revision | run |
 |---|---|---|---|---|
-| core clock 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | +0.553 ns worst setup slack, extracted, both modes | +0.654 ns | +0.708 ns | route-a4, eco-fill |
+| core clock 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | +0.553 ns worst setup slack, extracted, both modes | +0.654 ns | +0.705 ns | route-a4, eco-fill |
 | hold at ss and ff, 50 ps uncertainty | +0.071 ns worst (ff_n40C_1v95) | +0.033 ns | +0.033 ns | route-a4, eco-fill |
 | register port clock 25 MHz, 1.0 ns uncertainty | met in both modes | met in both modes | met in both modes | route-a4, eco-fill |
-| core clock insertion delay at most 3.5 ns | 3.137 ns latest, 2.878 ns mean at ss; 1.162 ns at ff | 3.294 ns latest, 2.984 ns mean at ss; 1.214 ns at ff | 3.298 ns latest, 2.990 ns mean at ss; 1.215 ns at ff | route-a4, own check, eco-fill |
+| core clock insertion delay at most 3.5 ns | 3.137 ns latest, 2.878 ns mean at ss; 1.162 ns at ff | 3.294 ns latest, 2.984 ns mean at ss; 1.214 ns at ff | 3.299 ns latest, 2.989 ns mean at ss; 1.216 ns at ff | route-a4, own check, eco-fill |
 | port budgets 6.0 / 8.7 / 16 ns from the mean clock arrival | met; port registers within 0.182 ns of the mean | met; within 0.190 ns of the mean | met | route-a4, eco-fill |
 | one output pixel per cycle (limit 0.999) | 1.0000 in the workload run | 1.0000 | 1.0000 | bench |
 | about 36,000 cells | 20,320 synthesized at MAX_DISP 64, 26,840 placed with tree and repair; the plan's figure is corrected to the measured one and nothing is added | 21,650 synthesized, 29,055 placed | 21,828 synthesized; 134 cells added to the final revision, 15 removed, none moved | synth-64, route-a4, eco-fill |
