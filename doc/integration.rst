@@ -8,8 +8,9 @@ up to 32 holes, and (release 1.1) the ECO revision, the final revision with a pr
 fill limit, patched on its routed layout. Every pin and SRAM macro has the same coordinates in both,
 so the chip floorplan does not change between them. The function and the floorplan are
 given in *Romansh-VSE specification*, and the ports, registers and every outcome at them in
-*Romansh-VSE interface*. The figures below come from the whole sign-off runs of route-a4 of each
-revision and the project's own checks on those layouts (records in ``runs/``).
+*Romansh-VSE interface*. The figures below come from the whole sign-off runs of route-a4 of the
+base and final revisions, of eco-fill of the ECO revision, and the project's own checks on
+those layouts (records in ``runs/``).
 
 
 Outline and pins
@@ -104,6 +105,14 @@ extraction and without OCV derates:
      - 1.214 ns
      - 1.119 ns
      - 0.163 ns
+   * - ECO, ss_100C_1v60
+     - 3.299 ns
+     - 2.989 ns
+     - 0.494 ns
+   * - ECO, ff_n40C_1v95
+     - 1.216 ns
+     - 1.120 ns
+     - 0.164 ns
 
 The latest register stays within the 3.5 ns that the neighbours' budgets assume. The port
 budgets below count from the mean arrival, and every port register lies within
@@ -179,15 +188,18 @@ eight chains on ``clk``, and ``scan_in[8]`` and ``scan_out[8]`` the one chain on
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - Chains
      - Base revision
      - Final revision
+     - ECO revision
    * - 0 to 7, on ``clk``
      - 1,274 or 1,275 flops each (10,195 in all)
      - 1,371 or 1,372 flops each (10,972 in all)
+     - 1,371 to 1,378 flops each (10,997 in all)
    * - 8, on ``clk_reg``
+     - 58 flops
      - 58 flops
      - 58 flops
 
@@ -210,18 +222,22 @@ sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Base revision
      - Final revision
+     - ECO revision
    * - power on the workload, tt_025C_1v80
      - 96.4 mW
      - 102.1 mW
+     - 102.2 mW
    * - of it in the eight SRAMs
      - 56.3 mW
      - 56.3 mW
+     - 56.3 mW
    * - static IR drop, each rail
+     - 0.057% (1.0 mV)
      - 0.057% (1.0 mV)
      - 0.057% (1.0 mV)
 
