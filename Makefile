@@ -199,7 +199,7 @@ $(STAMPS)/flow_eco: $(ECO_START).def $(ECO_START).v $(SYNTH_ECO_DIR)/$(TOP).v fl
                     $(FLOW_COMMON) $(VIEW_SCRIPTS) FORCE
 	$(call stamp)
 
-$(FLOW_ECO)/final.def: $(STAMPS)/flow_eco
+$(FLOW_ECO)/1_patch.odb: $(STAMPS)/flow_eco
 	rm -rf $(FLOW_ECO)
 	mkdir -p $(FLOW_ECO)/reports
 	cp -r $(FLOW_FINAL)/sram $(FLOW_ECO)/
@@ -208,13 +208,13 @@ $(FLOW_ECO)/final.def: $(STAMPS)/flow_eco
 	  --tcl $(FLOW_ECO)/patch_edits.tcl --cells $(FLOW_ECO)/patch_cells.txt 2>&1 | tee $(FLOW_ECO)/patch_plan.log
 	BUILD=$(FLOW_ECO) START=$(ECO_START).odb THREADS=$(PNR_THREADS) $(PNR) flow/patch.tcl 2>&1 \
 	  | tee $(FLOW_ECO)/1_patch.log
-	@test -f $@ || { echo "flow/patch.tcl wrote no $@"; exit 1; }
+	@test -f $@ -a -f $(FLOW_ECO)/final.def || { echo "flow/patch.tcl wrote no $@ or final.def"; exit 1; }
 	BUILD=$(FLOW_ECO) PATCH_CELLS=$(FLOW_ECO)/patch_cells.txt QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/patch_picture.tcl < /dev/null 2>&1 | tee $(FLOW_ECO)/patch_picture.log
 	@test -f $(FLOW_ECO)/patch.png || { echo "flow/patch_picture.tcl wrote no picture"; exit 1; }
 
 layout_eco: layout_final synth_eco
-	$(MAKE) $(FLOW_ECO)/final.def
+	$(MAKE) $(FLOW_ECO)/1_patch.odb
 
 # Netlist and DEF of the placed design, for the equivalence check and the early sign-off
 $(PLACED).v $(PLACED).def &: $(PLACED).odb
@@ -460,7 +460,7 @@ views_eco: views_final
 	$(MAKE) views $(ECO_ARGS) VIEW_REFERENCE=build/views/final/$(TOP).lef
 
 # The README's picture: the final revision's layout, scaled
-picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/final.def
+picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
 	convert $(FLOW_ECO)/patch.png -resize 1400x -colors 256 doc/eco_patch.png
 
