@@ -1,6 +1,6 @@
-=======================
-Romansh-VSE release 1.0
-=======================
+=================================
+Romansh-VSE releases 1.0 and 1.1
+=================================
 
 Release 1.0 is commit cd83e3e of this repository; the commits after it change only the
 run records, the documents and the tools notes, which no build step reads. It holds both revisions of
@@ -134,7 +134,7 @@ signoff/romansh_vse_eco.toml --release`` judges the ECO revision's release bars.
 Status
 ------
 
-The ECO revision is signed off in the working build of commit 6fdb422: the whole sign-off
+The ECO revision is signed off. In the working build of commit 6fdb422 the whole sign-off
 run with ``--record`` gave SIGNOFF PASS (30 items, run eco-fill), and the own checks on it
 passed (scan shift, four-state reset, clock insertion at ss and ff, utilization 47.0 % in
 the shared outline, and pins, SRAMs, die and core equal to the base revision's).
@@ -145,14 +145,16 @@ revision's: the size and all 189 pins are equal, and the obstructions differ on 
 rectangles against 1,250) and met4 (697 against 702), where the abstract follows the
 rerouted wires.
 
-Not run yet: ``make signoff`` from a clean checkout for release 1.1 and ``signoff run
---release`` on the ECO configuration. Release 1.1 is therefore not released, and its record
-``runs/release_1_1.rst`` does not exist yet.
+Release 1.1 is commit 00d7810. ``make signoff`` from a clean checkout of it took 50 minutes
+and gave SIGNOFF PASS on all three configurations (30, 30 and 31 items), with every own
+check and every view check passing and all three layouts byte-equal to the working
+build's. ``signoff run signoff/romansh_vse_eco.toml --release`` then gave SIGNOFF PASS
+(record ``runs/release_1_1.rst``). The commits after it change only the records, the
+documents and the name of the ECO stage's make target.
 
 Open items
 ----------
 
-* The release run above.
 * The ECO revision at ``FILL_LIMIT`` 32 is shown to equal the final revision by the same
   pixel sequences and the same cycle counts in every bench run, not by a cycle-by-cycle
   comparison of the outputs.

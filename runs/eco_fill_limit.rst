@@ -1,5 +1,5 @@
 ECO of the fill limit on the final revision
-==========================================
+===========================================
 
 Run eco-fill is the ECO revision built by ``make layout_eco`` from the routed final revision
 of release 1.0 (the layout of ``make layout_final``, equal to route-a4-final's) and the

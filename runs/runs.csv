@@ -13,3 +13,4 @@ route-a4,6524956,finish and whole sign-off of both revisions,0.553,0,0.071,none 
 route-a4-final,6524956,finish and whole sign-off,0.654,0,0.033,none short,0,446049,"final revision in the same outline; SIGNOFF PASS with --record; clock insertion 3.294 ns max at ss; 46.8 % synthesized after scan"
 release-1.0,cd83e3e,make signoff from a clean checkout and --release,0.553,0,0.071,none short,0,412751,"both revisions SIGNOFF PASS (30 items each), own checks and views pass, --release SIGNOFF PASS on each; 41 min 45 s; layouts equal to route-a4's; final revision setup +0.654 ns, hold +0.033 ns"
 eco-fill,6fdb422,ECO of the fill limit on the routed final revision and whole sign-off,0.705,0,0.033,none short,0,447344,"134 cells added (123 patch, 11 repair), 15 removed, none moved, 886 nets rerouted; SIGNOFF PASS (30 items) with --record; own checks pass; 47.0 % after scan"
+release-1.1,00d7810,make signoff from a clean checkout and --release on the ECO configuration,0.705,0,0.033,none short,0,447344,"base, final and ECO SIGNOFF PASS (30, 30, 31 items), own checks and views pass, --release SIGNOFF PASS on the ECO; 50 min 28 s; layouts equal to route-a4, route-a4-final and eco-fill; CI 9 min 9 s"

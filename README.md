@@ -19,13 +19,14 @@ register port north and the clock, reset and scan pins south.
 
 ## Status
 
-Release 1.1 (the ECO revision) is **not released yet**. The ECO revision gave SIGNOFF PASS
-(30 items) in one whole sign-off run with `--record` (run eco-fill, commit 6fdb422), and the
-project's own checks and its views passed in the same working build; `make signoff` from a
-clean checkout and `signoff run --release` on it have not been run yet (see
-[doc/release.rst](doc/release.rst), section "Release 1.1"). Its figures are in the table's
-last column, and [runs/eco_fill_limit.rst](runs/eco_fill_limit.rst) records the change:
-134 cells added, 15 removed, none moved.
+The ECO revision is **signed off**, and this is release 1.1 (commit 00d7810, see
+[doc/release.rst](doc/release.rst)). `make signoff` from a clean checkout of that commit gave
+SIGNOFF PASS on the base, final and ECO configurations, the project's own checks and the
+views of all three passed, and `signoff run --release` gave SIGNOFF PASS on the ECO
+configuration (record `runs/release_1_1.rst`). `signoff/pending` is empty. Its figures are
+in the table's last column, from run eco-fill, and
+[runs/eco_fill_limit.rst](runs/eco_fill_limit.rst) records the change: 134 cells added, 15
+removed, none moved.
 
 ![ECO cells in the band between the register file and the filler](doc/eco_patch.png)
 
@@ -33,10 +34,8 @@ The picture is drawn by `flow/patch_picture.tcl` from the ECO revision of run ec
 the patch's cells highlighted: the register unit beside the register file (left) and the
 filler unit beside the run counter (right).
 
-Release 1.0:
-
-Both revisions are **signed off**, and this is release 1.0 (commit cd83e3e, see
-[doc/release.rst](doc/release.rst)). `make signoff` from a clean checkout of that commit gave
+Release 1.0 (commit cd83e3e) signed off the base and final revisions. `make signoff` from a
+clean checkout of that commit gave
 SIGNOFF PASS on the base and the final revision with every item passing, the project's own
 checks passed on both, and `signoff run --release` gave SIGNOFF PASS on each (record
 `runs/release_1_0.rst`). `signoff/pending` is empty. The known limits of the release (SRAM
