@@ -114,6 +114,12 @@ die and core with the base revision::
     PASS clock latency ss_100C_1v60: insertion delay 3.299 ns within 3.5 ns, mean 2.989 ns, skew 0.494 ns
     PASS final utilization: 47.0 % (372108 um2 of 21828 cells after scan in the same outline), at most 48 %
 
+The worst setup path through new cells runs from the register port's address hold
+``u_crossing.u_port.hold_addr[0]`` through the new address decode into
+``u_regs.u_fill_limit.staging[1]``, with 4.60 ns of slack at ss in sign-off's report of that
+path group. The revision's worst setup (+0.705 ns) and hold (+0.033 ns) lie on start paths
+that the patch does not touch, as in the final revision.
+
 The layout picture ``doc/eco_patch.png`` shows the band from the register file to the
 filler, with the patch's cells highlighted: the register unit beside ``u_regs`` and the
 filler unit beside the run counter, with single registers beside their clock leaves.
