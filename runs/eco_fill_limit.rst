@@ -117,8 +117,9 @@ die and core with the base revision::
 The worst setup path through new cells runs from the register port's address hold
 ``u_crossing.u_port.hold_addr[0]`` through the new address decode into
 ``u_regs.u_fill_limit.staging[1]``, with 4.60 ns of slack at ss in sign-off's report of that
-path group. The revision's worst setup (+0.705 ns) and hold (+0.033 ns) lie on start paths
-that the patch does not touch, as in the final revision.
+path group. The revision's worst setup (+0.705 ns, the left window into the blender at ss)
+and hold (+0.033 ns, the register port's read data output at ff) lie on start paths that
+the patch does not touch.
 
 The layout picture ``doc/eco_patch.png`` shows the band from the register file to the
 filler, with the patch's cells highlighted: the register unit beside ``u_regs`` and the
