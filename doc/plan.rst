@@ -1095,3 +1095,149 @@ The ECO revision has its own sign-off configuration with a ``[frozen]`` table wh
 that database: pins, pin order and outline kept, no start cell moved, cells removed only
 where the patch removes them, and cells added within a bound taken from the patched
 synthesis.
+
+Low-power revision
+==================
+
+Release 1.2 adds a low-power revision. It has exactly the ECO revision's function, ports,
+register map and ``ID`` (0x56534002), so it is invisible to software and to the chip's
+logic, and it is laid out from its own RTL through the whole flow in the base revision's
+outline. Its limits are those of every revision plus two power goals: at most 84 mW in all
+and at most 34 mW in the logic (the total less the SRAMs' Liberty power and the 5 mW assumed
+for each), on the same workload at ``tt_025C_1v80`` in mode ``func``. Nothing seen at the
+ports changes, so *Romansh-VSE interface* does not change.
+
+Where the power goes
+--------------------
+
+The ECO revision takes 102.2 mW on the workload (run power-base, recorded in *Power of the
+ECO revision before the power recovery*): 56.3 mW in the eight SRAMs (40 mW assumed, 16.3 mW
+of Liberty power) and 45.9 mW in the logic (18.5 mW clock network, 19.9 mW sequential, 7.5 mW
+combinational). The SRAMs' Liberty view charges the clock pin on every edge, selected or not,
+and all four banks of a view run on the line memory's step clock. The alignment delay is a
+shift register of 64 x 40 flops on one gate that opens on every step, 14.1 mW with its
+tree. The 725 gate cells that the tree stage made by splitting gates draw 3.8 mW, since
+each copy's clock pin switches in every cycle. The windows' slot flops draw only 0.8 mW,
+because their gates already open only on a write or a clear.
+
+Power plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Measure
+     - Estimated saving
+     - Timing and area
+     - Hazards
+   * - Bank gates: each SRAM bank on its own gate, open on a step that reads or writes it;
+       each bank's 30 capture flops on a gate of their own, open on the step after a read of
+       that bank
+     - SRAM Liberty power from 16.3 to about 8.2 mW (two banks of four clocked on a memory
+       step), and about 0.7 mW of capture flops (30 clocked a step and view, not 120)
+     - A gate's enable is the bank's access decode of registered column and write state,
+       as the chip select already is. Eight gates and four read flags a view, about
+       0.3k um2.
+     - The read-data hold rule (below). A core reset while a bank's gate is closed. Scan
+       shift with every gate passing. The first step after a drain, which reads a bank
+       whose last edge may lie far back.
+   * - Block delays: the alignment delay and the tag delay as blocks of words. A step
+       clocks one word of the input buffer and the output register, and every fourth (third
+       for the tag) step one block stage
+     - Alignment delay from 14.1 to about 4.4 mW (about 710 flop clocks a step against
+       2,560, and its tree in proportion). Tag delay from about 0.9 to about 0.35 mW.
+     - The output register reads the last stage through a 4:1 select on a registered
+       2-bit count, so the blender's inputs stay flop outputs. Storage grows by four words
+       (tag: two), and the select and six gates come on top: about +5.2k um2 after scan
+       (+0.65 points of utilization).
+     - A core reset must clear the valid flag of every word in flight, as the shift
+       register's did. The data of an invalid word differs from the shift register's and
+       must not reach a port. The gates' phases must make every word leave after exactly
+       the shift register's number of steps, also after a stall.
+   * - Fewer gate copies: a gate is split only where its registers lie farther apart than
+       the tree stage's reach, and a gate that opens on a fraction of the steps is not
+       split for its register count; the tree builder buffers below it
+     - About 1 to 2 mW of gate clock pins and of the root tree's leaves
+     - A buffer level below a large gate adds about 0.2 to 0.4 ns of insertion delay at ss,
+       against 3.3 ns and the 3.5 ns limit; judged at the tree stage
+     - The enable of a gate must arrive before the gate's own edge, which comes earlier
+       than its flops' by the branch delay: the slot gates' depth compare is the tightest
+   * - Not taken: slot gates on the decoded target alone, with the depth compare as a data
+       enable inside the slot
+     - None: it would clock a slot on every step that targets it, also when the stored
+       candidate wins, and add a hold multiplexer to each of 5,280 flops
+     - Releases 1.0 and 1.1 closed the compare in the enable with 0.7 ns to spare
+     - It stays the fallback if the new tree breaks the compare's setup to the gate
+   * - Not taken: data gating of the broadcast source buses and the output select
+     - Little: in the workload a step writes a slot in nearly every cycle, so the buses
+       carry a new value anyway
+     - A hold gate on about 80 bus bits a window
+     - None taken
+   * - Not taken: the filler's 32-word delay line as blocks
+     - About 2 to 3 mW
+     - The fill writes the source's colour into the run's words as they move, so a block
+       form needs the filler's write to find its words by position: a change of the
+       filler's logic that this revision does not make
+     - Left for a later revision
+   * - Not taken: downsizing off the critical paths
+     - A fraction of the 7.5 mW of combinational power, 3.6 mW of which are repair buffers
+       that the layout sizes itself
+     - Needs slack everywhere on a path
+     - Kept in reserve should a goal be missed
+
+Together the taken measures come to about 20 mW: about 81.7 mW in all (goal 84) and about
+33.5 mW of logic (goal 34). The logic estimate has little margin, and the layout decides it.
+
+Read data of a gated bank
+-------------------------
+
+A bank's read data appears 3 ns after the falling edge of its read step and holds until 1 ns
+after the bank's next rising edge. The bank's edges now come only on the steps that access
+it, so the data holds as long as the bank is idle, however many steps or stalls follow. The
+bank's capture flops load on the first step after the read, on their own gate. That edge is
+the step edge on which the bank's next access could come at the earliest, so the capture
+holds against the macro's data by the same 1 ns as in release 1.0. The bank select takes the
+bank of the read in the same edge and selects its capture flops in the next cycle, as before.
+A core reset opens every bank and capture gate while it lasts, as every gate's enable
+includes it; no output depends on a capture made before the current frame's first read.
+
+Block delay
+-----------
+
+``vse_block_delay`` gives the output of a shift register of D stages on the step clock:
+after step n, its output is the input of step n - (D - 1). With blocks of B words and a step
+count p that runs from 0 to B - 1:
+
+- the input buffer holds B - 1 words, and the word of a step goes to entry p, each entry on
+  a gate of its own;
+- on the step with p = B - 1 the input buffer and the word of that step move as one block
+  into the first block stage; every further stage takes its predecessor's block B steps
+  later, on one shared gate, and the last stage takes it G steps later, on a gate of its
+  own, where G = D - 1 - B - (S - 2) B and S = ceil((D - 1) / B) stages;
+- the output register, on the step gate, takes word (p + B - ((D - 1) mod B)) mod B of the
+  last stage on every step.
+
+The last stage therefore holds each block exactly during the B steps in which its words
+leave. A core reset opens every gate, clears the count and the valid flag of every word, as
+the shift register's reset did. The alignment delay has D = 64, B = 4 and S = 16 (68 words
+for 64); the tag delay has D = 67, B = 3 and S = 22 (69 words for 67).
+
+Spare cells
+-----------
+
+The 1.1 patch took 25 flops and 98 logic cells, most of them a22o, a32o, nand2, a21oi and
+inverters, and its repair took 11 buffers. A spare set holds one flop (dfxtp_1), one mux2_1,
+one a22o_1, one a21oi_1, two nand2_1, one nor2_1, two inv_2, one buf_2 and one tie cell
+(conb_1): 71.3 um2. Its inputs, the flop's clock among them, are tied low by the set's tie
+cell and its outputs are left open, so a set draws leakage only. A tied clock keeps the
+flop off the tree and out of the scan chains; a change that uses the flop joins it to the
+nearest leaf of its clock, as the 1.1 patch did with new flops. The sets are named
+``spare_<column>_<row>_<cell>`` and placed after global placement in two rows at a quarter
+and three quarters of the band's height, 12 sets a row at a pitch of 227 um, the rows
+staggered by half a pitch, so that every point of the band is within about 150 um of a set.
+They are fixed and marked don't-touch, so repair and hold fixing keep them.
+
+The area limit cuts the sets down. The revision's netlist is at 47.7% after scan, and 24
+sets of 71.3 um2 bring it to 47.95% of the 48% limit, so each set holds one flop where the
+1.1 patch's proportion would give it two, and no a32o.
