@@ -12,7 +12,14 @@ since the register port and the clock pins moved from the middle gap of the plan
 channels of the new rows. Rows E1 to E3 come from a review of the ECO revision before its
 layout, by one reviewer with the requirements, the changed sections of the specification
 and the interface, and the ECO plan, who also ran the patched RTL against a model of its
-own and a trial run of the ECO stage.
+own and a trial run of the ECO stage. Rows L1 to L8 come from a review of the low-power
+revision before its layout, by one reviewer with the requirements, the changed sections of
+the specification with the power plan, and the revision's RTL. The reviewer ran both
+revisions side by side on 49 million cycles of random traffic, stalls, core resets, register
+accesses and shift phases of its own (no mismatch at the ports), compared the block delay
+with a shift register in simulation and in an unbounded proof at a width of 2 bits, and
+timed the new gates' enables on the synthesized netlist before layout. It found no fault of
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +250,71 @@ own and a trial run of the ECO stage.
      - The plan aims the cells at their pins and lets legalization take the nearest free
        sites, and the stage reports the largest distance from the aim.
      - The ECO stage's log and sign-off's slack on the ECO revision (run eco-fill).
+
+   * - L1
+     - The sections on the line memory, on clock gating and on the SRAM read path still
+       described one gate for a line memory's banks and capture flops and one for the
+       alignment delay, and put the read path's skew between branches of one gate. In
+       the low-power RTL the bank and its capture flops have different gates.
+     - plan
+     - Those sections name what holds for releases 1.0 and 1.1 and point to the low-power
+       section; the read path's budget covers the skew between the two gates' branches.
+     - Sign-off's slack check times the macro-to-capture paths with both branches
+       propagated (run lp-signoff).
+   * - L2
+     - The plan said a bank's capture edge is the earliest edge of the bank's next access,
+       so the capture held by the 1 ns of release 1.0. In fact the bank is next accessed
+       three memory steps after a read (by the write of that column), so outside reset
+       and shift the capture never meets a bank edge. The macro's 1 ns drop is not in its
+       Liberty view and is timed in no revision.
+     - plan
+     - The section "Read data of a gated bank" gives the bank-access argument and says that
+       the drop is untimed.
+     - ``make compare_lp``: every output port equal to the ECO revision's in every cycle of
+       the 12 bench runs.
+   * - L3
+     - The power plan said that every fourth step clocks one block stage. All stages but
+       the last move together on one gate, 2,400 flops of the alignment delay in one edge.
+       The plan's 710 flop clocks a step stand.
+     - note
+     - Reworded.
+     - Run lp-signoff's power table.
+   * - L4
+     - With 3.3 ns at the latest register in release 1.1, a buffer level below a large
+       unsplit gate could take insertion past 3.5 ns, and the plan gave no fallback.
+     - note
+     - Copies of sparse gates take up to 64 registers. With no bound (trial lp-a) the
+       latest register was at 3.402 ns; at 64 (trial lp-b) at 3.410 ns, with less power.
+       The fallback is the bound of 16.
+     - The clock latency check at ss and ff on the routed layout.
+   * - L5
+     - The interface gave ``ID`` [7:0] = 0x02 and ``FILL_LIMIT`` as the ECO revision's only,
+       so a reader could not tell what a release 1.2 part reads.
+     - note
+     - Both rows name the ECO and low-power revisions.
+     - ``+test=registers`` on the low-power revision.
+   * - L6
+     - Removing the reset of the block delay's input-buffer valid flags changes no output:
+       after a reset every entry is written again before its block moves on.
+     - note
+     - The reset is kept, so that every word of the delay reads invalid after a reset, and
+       the plan says it is redundant. No test can catch its removal.
+     - ``make block_delay`` (the shift register's output in every cycle).
+   * - L7
+     - After a shift phase or from a random start state and a core reset, ``out_*`` data
+       while ``out_valid`` is low differs from the ECO revision's until the first pixel;
+       handshakes and every pixel are equal.
+     - note
+     - The interface states that ``out_*`` is undefined while ``out_valid`` is low, and the
+       plan limits the equality to runs from a reset.
+     - ``make compare_lp`` compares every port, data included, from a reset.
+   * - L8
+     - In every revision the RTL assertions fire while ``scan_en`` is 1, since they are
+       masked by the core reset only.
+     - note
+     - Not changed: the units are release 1.0's, and no bench drives ``scan_en`` on the
+       RTL. A bench that does must mask them.
+     - None.
 
 The table names the test or run that covers each case. Their results are kept in the run
 records.

@@ -221,7 +221,8 @@ and the block samples the pixel and its markers at that edge. ``left_ready``,
 side's signal in the same cycle. A source may raise valid whenever it has a pixel and need
 not wait for ready. Once the block raises ``out_valid`` it holds ``out_valid`` and every
 ``out_*`` value until the pixel is taken, and ``out_ready`` may stay low for any number of
-cycles.
+cycles. While ``out_valid`` is low the other ``out_*`` values carry no pixel and are
+undefined.
 
 The two inputs have independent handshakes, but the block consumes them in lockstep, one
 pixel from each per step. Each input skid buffer holds two pixels, so one stream can run
@@ -317,8 +318,8 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
    * - 0x00
      - ``ID``
      - [31:16] 0x5653, [15:8] ``MAX_DISP``, [7:0] revision: 0x01 in the base and final
-       revisions, 0x02 in the ECO revision
-     - 0x56534001 at ``MAX_DISP`` 64 (ECO revision 0x56534002)
+       revisions, 0x02 in the ECO and low-power revisions
+     - 0x56534001 at ``MAX_DISP`` 64 (ECO and low-power revisions 0x56534002)
      - RO
    * - 0x01
      - ``COMMIT``
@@ -357,8 +358,8 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - RW, staging
    * - 0x08
      - ``FILL_LIMIT``
-     - ECO revision only. [5:0] longest run of holes along a row that is filled. 0 turns
-       filling off, and 33 to 63 act as 32.
+     - ECO and low-power revisions only. [5:0] longest run of holes along a row that is
+       filled. 0 turns filling off, and 33 to 63 act as 32.
      - 32 (0x20)
      - RW, staging
    * - 0x10
@@ -384,7 +385,7 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - 0
      - RO
 
-A read of 0x02 to 0x07, and of 0x08 in the ECO revision, returns the staging value as
+A read of 0x02 to 0x07, and of 0x08 in the ECO and low-power revisions, returns the staging value as
 written, so ``DROP_ROWS`` written as 0 reads 0 and ``FILL_LIMIT`` written as 63 reads 63. In
 the base and final revisions 0x08 is unused. The staging set reaches the pixels only through a commit, as given in
 `Registers and the frame`_. The counters are 32 bits wide and wrap to 0. Every register
@@ -650,7 +651,8 @@ has here.
 Fill limit
 ----------
 
-In the ECO revision each frame fills its runs of holes up to its own ``FILL_LIMIT``, the
+In the ECO and low-power revisions each frame fills its runs of holes up to its own
+``FILL_LIMIT``, the
 value committed for it, taken as L = min(``FILL_LIMIT``, 32). A run of at most L holes with
 a border is filled by the rule of the final revision (*Romansh-VSE specification*, section
 "Final revision"). A longer run is sent as holes, and with L = 0 no pixel is filled.

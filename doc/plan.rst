@@ -291,7 +291,9 @@ different banks, since x and x - 3 differ modulo 4, and this holds across the tu
 row because 1,280 is a multiple of four. An assertion in the RTL checks at most one access
 per bank per step in every simulation.
 
-The memory clock is the line memory's own gated clock (enable ``step | rst``). The macros
+The memory clock is the line memory's own gated clock (enable ``step | rst``) in the base,
+final and ECO revisions; the low-power revision gives each bank and its capture flops gates
+of their own (section "Low-power revision"). The macros
 give read data after the falling edge of the clock and drop it shortly after the next
 rising edge, so data holds only while the clock is stopped. Every bank therefore has 30
 capture flops at its data pins, on the same gated clock, that load at the next step's
@@ -606,7 +608,8 @@ Clock gating uses ``vse_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``) only. Every 
 enable includes the core reset.
 
 * The pipeline stages, the alignment delay (one gate) and the line memory with its capture
-  flops run on gates enabled by ``step | rst``.
+  flops run on gates enabled by ``step | rst``. The low-power revision replaces the last two
+  with finer gates (section "Low-power revision").
 * Each window slot may have its own gate, enabled by ``step & (write | clear) | rst``. Its
   data flops then take the broadcast source bus directly.
 
@@ -929,7 +932,10 @@ take it at the next rising edge. The path has half a period, 6.667 ns. The Liber
 gives the data at most 0.529 ns after the falling edge, 0.58 ns with the 1.10 derate, so
 after the 0.4 ns uncertainty about 5.7 ns remain for the wire from the macro pin to the
 capture flop, its setup time and the skew between the macro's clock pin and the flop's.
-Both hang on the same gate, so only their branches differ. This figure rests on a
+Both hang on the same gate, so only their branches differ. In the low-power revision the
+macro and its capture flops have gates of their own, and the budget also covers the skew
+between the two gates' branches; sign-off's timing, with both branches propagated, checks
+it. This figure rests on a
 typical-only view and is an estimate. The behavioural model used in simulation gives the
 data 3 ns after the falling edge, still 3.7 ns before the capture edge.
 
@@ -1105,7 +1111,11 @@ logic, and it is laid out from its own RTL through the whole flow in the base re
 outline. Its limits are those of every revision plus two power goals: at most 84 mW in all
 and at most 34 mW in the logic (the total less the SRAMs' Liberty power and the 5 mW assumed
 for each), on the same workload at ``tt_025C_1v80`` in mode ``func``. Nothing seen at the
-ports changes, so *Romansh-VSE interface* does not change.
+ports changes: from a reset, every output port carries the ECO revision's value in every
+cycle. *Romansh-VSE interface* only names the new revision beside the ECO revision. After
+scan shift the ``out_*`` data while ``out_valid`` is low may differ from the ECO revision's
+until the first pixel, since non-reset flops differ in structure; the interface leaves
+those values undefined.
 
 Where the power goes
 --------------------
@@ -1144,7 +1154,7 @@ Power plan
        whose last edge may lie far back.
    * - Block delays: the alignment delay and the tag delay as blocks of words. A step
        clocks one word of the input buffer and the output register, and every fourth (third
-       for the tag) step one block stage
+       for the tag) step the whole chain of blocks moves on
      - Alignment delay from 14.1 to about 4.4 mW (about 710 flop clocks a step against
        2,560, and its tree in proportion). Tag delay from about 0.9 to about 0.35 mW.
      - The output register reads the last stage through a 4:1 select on a registered
@@ -1155,12 +1165,14 @@ Power plan
        register's did. The data of an invalid word differs from the shift register's and
        must not reach a port. The gates' phases must make every word leave after exactly
        the shift register's number of steps, also after a stall.
-   * - Fewer gate copies: a gate is split only where its registers lie farther apart than
-       the tree stage's reach, and a gate that opens on a fraction of the steps is not
-       split for its register count; the tree builder buffers below it
+   * - Fewer gate copies: a gate that opens on a fraction of the steps (the block delays'
+       entry and stage gates, the capture gates) is split into copies of up to 64
+       registers, not 16, and the tree builder buffers below each copy
      - About 1 to 2 mW of gate clock pins and of the root tree's leaves
-     - A buffer level below a large gate adds about 0.2 to 0.4 ns of insertion delay at ss,
-       against 3.3 ns and the 3.5 ns limit; judged at the tree stage
+     - A buffer level below a copy adds about 0.2 to 0.4 ns of insertion delay at ss to
+       its registers. The 3.5 ns limit holds for the latest register, which was at 3.3 ns
+       in release 1.1, so this is judged at the tree stage; the fallback is the old bound
+       of 16
      - The enable of a gate must arrive before the gate's own edge, which comes earlier
        than its flops' by the branch delay: the slot gates' depth compare is the tightest
    * - Not taken: slot gates on the decoded target alone, with the depth compare as a data
@@ -1195,12 +1207,17 @@ Read data of a gated bank
 A bank's read data appears 3 ns after the falling edge of its read step and holds until 1 ns
 after the bank's next rising edge. The bank's edges now come only on the steps that access
 it, so the data holds as long as the bank is idle, however many steps or stalls follow. The
-bank's capture flops load on the first step after the read, on their own gate. That edge is
-the step edge on which the bank's next access could come at the earliest, so the capture
-holds against the macro's data by the same 1 ns as in release 1.0. The bank select takes the
-bank of the read in the same edge and selects its capture flops in the next cycle, as before.
-A core reset opens every bank and capture gate while it lasts, as every gate's enable
-includes it; no output depends on a capture made before the current frame's first read.
+capture flops load on the first step after the read, on their own gate, and the bank select
+takes the bank of the read on the same edge, as before. After a read of column x the next
+two memory steps access the banks of x + 1, x - 2, x + 2 and x - 1, and bank x mod 4 is
+next accessed by the write of column x itself, three memory steps later. Outside reset and
+``shift`` the capture edge therefore never meets an edge of its bank, and the 1 ns drop of
+the read data does not bear on the capture, whereas in releases 1.0 and 1.1 the capture and
+the next bank edge were one edge. The drop is not in the macro's Liberty view, which has
+arcs from the falling edge only, so timing does not check it in any revision. In reset and
+``shift`` every bank and capture gate is open and the captured data does not matter: a core
+reset opens every gate while it lasts, and no output depends on a capture made before the
+current frame's first read.
 
 Block delay
 -----------
@@ -1220,7 +1237,9 @@ count p that runs from 0 to B - 1:
 
 The last stage therefore holds each block exactly during the B steps in which its words
 leave. A core reset opens every gate, clears the count and the valid flag of every word, as
-the shift register's reset did. The alignment delay has D = 64, B = 4 and S = 16 (68 words
+the shift register's reset did. The input buffer's valid flags need no reset, since every
+entry is written again after a reset before its block moves on; their reset is kept so that
+every word of the delay reads invalid after a reset. The alignment delay has D = 64, B = 4 and S = 16 (68 words
 for 64); the tag delay has D = 67, B = 3 and S = 22 (69 words for 67).
 
 Spare cells
