@@ -51,7 +51,9 @@ set core [$block getCoreArea]
 # the larger gates of the line memories and windows had two or three levels
 # there, and their registers were the latest of the tree. The tree then reaches
 # the gates over shared trunks, and only the enables cross the band, where
-# repair buffers them.
+# repair buffers them. A revision may give gates that open on a fraction of the
+# steps (sparse_gate_pattern) a larger bound: each copy's clock pin switches in
+# every cycle, while the buffers below a gate switch only when it opens.
 
 # A gate goes beside the register nearest the middle of its stretch that has no
 # gate within gate_spacing yet. The slots' stretches share their middles, and
@@ -97,7 +99,11 @@ foreach gate [clock_gates] {
   set sinks [lsort -real -index 0 $sinks]
   set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
   set stretches [expr {min(int(ceil($span / $gate_reach)), [llength $sinks] / $gate_sinks)}]
-  set stretches [expr {max($stretches, int(ceil([llength $sinks] / double($gate_max_sinks))))}]
+  set max_sinks $gate_max_sinks
+  if {[info exists sparse_gate_pattern] && [regexp $sparse_gate_pattern [$gate getName]]} {
+    set max_sinks $sparse_gate_max_sinks
+  }
+  set stretches [expr {max($stretches, int(ceil([llength $sinks] / double($max_sinks))))}]
   if {$stretches < 2} {
     continue
   }

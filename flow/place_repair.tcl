@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
+# Spare cells, where the revision has them
+if {[info exists spare_columns]} {
+  source $flow_dir/spares.tcl
+}
+
 # SRAM input buffers
 # The line memory sends one write word, address and strobes to all four banks
 # of a view, so each input net runs along the whole macro row into pins of a
@@ -97,6 +102,13 @@ puts "repair: $scan_enable reaches $leaves pins through $buffers buffers"
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement
+
+# Spare cells keep the sites that legalization gave them.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Tie cells at the SRAMs
 set strip_ties 0

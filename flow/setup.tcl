@@ -3,6 +3,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 source $flow_dir/settings.tcl
+# A revision's own settings follow, where it has any.
+if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne ""} {
+  source $project_dir/$::env(REVISION_SETTINGS)
+}
 
 set build_dir build/flow
 if {[info exists ::env(BUILD)]} {

@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--base", required=True, help="the base revision's synthesized netlist")
     parser.add_argument("--final", help="the final revision's synthesized netlist, where it is built")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spares", action="store_true",
+                        help="add the layout's spare cells (spare_*) to the final netlist's area")
     args = parser.parse_args()
 
     try:
@@ -42,6 +44,17 @@ def main():
             raise ValueError(f"{args.layout} has no rows, no die area or not eight SRAMs")
         base_area, base_cells = scan_area(args.base, args.settings)
         final = scan_area(args.final, args.settings) if args.final else None
+        spares = []
+        if args.spares:
+            spares = [master for name, (master, _) in layout.components.items() if name.startswith("spare_")]
+            if not spares or not final:
+                raise ValueError(f"--spares needs the final netlist and spare cells in {args.layout}")
+            missing = sorted({master for master in spares if master not in library.size})
+            if missing:
+                raise ValueError(f"no size for the spare cells {', '.join(missing)}")
+            spare_area = sum(library.size[master][0] * library.size[master][1] for master in spares)
+            final = (final[0] + spare_area, final[1] + len(spares))
+            print(f"spares: {len(spares)} cells, {spare_area:.0f} um2, counted in the final netlist's area")
     except (OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"FAIL outline and utilization: {error}")
         sys.exit(1)
