@@ -35,9 +35,9 @@ CHECK_SCRIPTS := scripts/scan_chains.py scripts/scan_shift.py scripts/reset_x.py
 VIEW_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/stream_gds.py
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(filter-out scripts/cell_counts.py scripts/stream_gds.py scripts/eco_patch.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
-               $(SDC) tools/tools.mk
+               $(SDC) tools/tools.mk flow/spares.tcl $(REVISION_SETTINGS)
 
-.PHONY: layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
+.PHONY: block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
 .PHONY: scan_shift_bad reset_x_bad clock_latency_bad utilization_bad compare_revisions compare_revisions_bad
@@ -133,6 +133,61 @@ bench_eco: eco_src
 	signoff run $(SIGNOFF_ECO) --only lock,design,bench --out build/signoff_bench_eco \
 	  -j $(SIGNOFF_CORES)
 
+# Low-power revision: the ECO revision's function from its own RTL (rtl_low_power/, with the
+# unchanged units of rtl/ and rtl_final/), laid out through the whole flow in the same outline.
+# Its bench is the ECO revision's, from the patched copy of the bench.
+LP_DESIGN := designs/$(TOP)_low_power.json
+RTL_LP := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+SYNTH_LP_DIR := build/synth_lp
+FLOW_LP := build/flow_lp
+SIGNOFF_LP := signoff/$(TOP)_low_power.toml
+
+synth_lp:
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_LP_DIR) RTL="$(RTL_LP)"
+
+lint_lp:
+	$(LINT) $(TOP) $(RTL_LP)
+
+# Its layout reads the revision's own settings after the common ones.
+LP_LAYOUT := FLOW=$(FLOW_LP) SYNTH_DIR=$(SYNTH_LP_DIR) RTL="$(RTL_LP)" REVISION_SETTINGS=flow/settings_low_power.tcl
+
+placed_lp: synth_lp
+	$(MAKE) flow $(LP_LAYOUT)
+
+layout_lp: synth_lp
+	$(MAKE) layout $(LP_LAYOUT)
+
+# Its placed netlist's equivalence with its RTL, and the early sign-off of its placed layout
+equiv_placed_lp: placed_lp
+	$(MAKE) equiv_placed $(LP_LAYOUT) EQ_DIR=build/eq_lp
+
+early_lp: placed_lp
+	$(MAKE) $(FLOW_LP)/6_place_repair.def $(LP_LAYOUT)
+	signoff run $(SIGNOFF_LP) --early $(FLOW_LP)/6_place_repair.def --out build/signoff_early_lp -j $(SIGNOFF_CORES)
+
+mutants_lp: eco_src
+	signoff run $(SIGNOFF_LP) --only coverage,mutants --out build/signoff_mutants_lp -j $(SIGNOFF_CORES)
+
+# The block delay against the shift register that it replaces, and the same check on a block
+# delay one stage too long, which must fail
+BLOCK_DELAY_FILES := tests/units/block_delay_tb.sv rtl/vse_align_delay.sv rtl/vse_clock_gate.sv \
+                     rtl_low_power/vse_block_delay.sv
+
+block_delay:
+	@mkdir -p $(OWN)
+	$(SIM) $(BLOCK_DELAY_FILES) --top block_delay_tb +seed=1 2>&1 | tee $(OWN)/block_delay.log
+	grep -q '^block_delay: PASS' $(OWN)/block_delay.log
+
+block_delay_bad:
+	@mkdir -p $(OWN)
+	if $(SIM) $(BLOCK_DELAY_FILES) --top block_delay_tb +seed=1 +define+BAD_DEPTH > $(OWN)/block_delay_bad.log 2>&1; then \
+	  echo "block_delay passed a delay one stage too long"; exit 1; fi
+	grep -q '^block_delay: FAIL' $(OWN)/block_delay_bad.log
+	@echo "block_delay fails on the delay one stage too long, as it should"
+
+bench_lp: eco_src
+	signoff run $(SIGNOFF_LP) --only lock,design,bench --out build/signoff_bench_lp -j $(SIGNOFF_CORES)
+
 # Equivalence of the synthesized netlist with the RTL
 $(STAMPS)/equiv: $(NETLIST) $(RTL) $(EQ_DEPS) FORCE
 	$(call stamp,MAX_DISP=$(MAX_DISP))
@@ -155,7 +210,8 @@ $(FLOW_STAMPS)/$(2): $(3) flow/$(2).tcl $(FLOW_COMMON) FORCE
 
 $(FLOW)/$(1)_$(2).odb: $(FLOW_STAMPS)/$(2)
 	@mkdir -p $(FLOW)/reports
-	BUILD=$(FLOW) NETLIST=$(NETLIST) THREADS=$(PNR_THREADS) $(PNR) flow/$(2).tcl 2>&1 | tee $(FLOW)/$(1)_$(2).log
+	BUILD=$(FLOW) NETLIST=$(NETLIST) THREADS=$(PNR_THREADS) REVISION_SETTINGS=$(REVISION_SETTINGS) \
+	  $(PNR) flow/$(2).tcl 2>&1 | tee $(FLOW)/$(1)_$(2).log
 	@test -f $$@ || { echo "flow/$(2).tcl wrote no $$@"; exit 1; }
 
 .PHONY: $(2)
@@ -276,6 +332,19 @@ FINAL_ARGS := FLOW=$(FLOW_FINAL) SYNTH_DIR=$(SYNTH_FINAL_DIR) RTL="$(RTL_FINAL)"
 
 ECO_ARGS := FLOW=$(FLOW_ECO) SYNTH_DIR=$(SYNTH_ECO_DIR) RTL="$(RTL_ECO)" DESIGN=designs/$(TOP)_eco.json \
             SIGNOFF_OUT=build/signoff/$(TOP)-eco OWN=build/own/eco VIEWS=build/views/eco
+
+# The low-power revision: its own checks, its utilization with the spare cells, and its pins
+# and SRAMs against the base revision
+LP_ARGS := $(LP_LAYOUT) DESIGN=$(LP_DESIGN) SIGNOFF_OUT=build/signoff/$(TOP)_low_power OWN=build/own/low_power \
+           VIEWS=build/views/low_power
+
+own_checks_lp:
+	status=0; \
+	  $(MAKE) revision_checks $(LP_ARGS) || status=1; \
+	  python3 scripts/utilization.py $(FLOW_LP)/final.def --base $(NETLIST) --final $(SYNTH_LP_DIR)/$(TOP).v --spares \
+	    || status=1; \
+	  python3 scripts/compare_revisions.py $(FLOW)/final.def $(FLOW_LP)/final.def || status=1; \
+	  exit $$status
 
 # Scan shift, four-state reset and clock insertion of one revision, then the outline of both
 own_checks: revision_checks utilization compare_revisions own_checks_final
@@ -459,6 +528,11 @@ views_final:
 views_eco: views_final
 	$(MAKE) views $(ECO_ARGS) VIEW_REFERENCE=build/views/final/$(TOP).lef
 
+# The low-power revision replaces the ECO revision, so its abstract is checked against the
+# final revision's too.
+views_lp: views_final
+	$(MAKE) views $(LP_ARGS) VIEW_REFERENCE=build/views/final/$(TOP).lef
+
 # The README's picture: the final revision's layout, scaled
 picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
@@ -477,6 +551,40 @@ signoff: layout layout_final layout_eco
 	  $(MAKE) views_final || status=1; \
 	  $(MAKE) views_eco || status=1; \
 	  exit $$status
+
+# Cycle-by-cycle comparison of two revisions' output ports over every run of a bench. The ECO
+# revision answers 0x02 in ID's low byte and has FILL_LIMIT at 0x08, where the final revision
+# answers 0x01 and 0, so reads of those addresses may differ on reg_rdata and nothing else may.
+COMPARE := build/compare
+CYCLE_COMPARE := python3 scripts/cycle_compare.py --simulator "$(SIM)"
+COMPARE_BAD_TOP := $(COMPARE)/bad/romansh_vse_inner.sv
+
+.PHONY: compare_lp compare_eco_final compare_bad
+
+compare_lp: eco_src
+	@mkdir -p $(COMPARE)
+	$(CYCLE_COMPARE) --bench designs/$(TOP)_eco.json --a low_power=$(LP_DESIGN) --b eco=designs/$(TOP)_eco.json \
+	  --out $(COMPARE)/lp 2>&1 | tee $(COMPARE)/lp.log
+
+compare_eco_final: eco_src
+	@mkdir -p $(COMPARE)
+	$(CYCLE_COMPARE) --bench designs/$(TOP)_final.json --a eco=designs/$(TOP)_eco.json \
+	  --b final=designs/$(TOP)_final.json --expect-read 0x00,ID,0xff,0x02,0x01 \
+	  --expect-read '0x08,FILL_LIMIT,0x3f,*,0' --out $(COMPARE)/eco_final 2>&1 | tee $(COMPARE)/eco_final.log
+
+# The bad input is the low-power revision with out_valid a cycle late, on one run.
+compare_bad: eco_src
+	@mkdir -p $(dir $(COMPARE_BAD_TOP))
+	sed -E 's/^module romansh_vse\b/module romansh_vse_inner/' rtl_low_power/$(TOP).sv > $(COMPARE_BAD_TOP)
+	grep -q '^module romansh_vse_inner' $(COMPARE_BAD_TOP)
+	if $(CYCLE_COMPARE) --bench designs/$(TOP)_eco.json --a late_valid=$(LP_DESIGN) --b eco=designs/$(TOP)_eco.json \
+	  --replace-a rtl_low_power/$(TOP).sv=$(COMPARE_BAD_TOP),tests/cases/compare_bad/romansh_vse_late_valid.sv \
+	  --only '+test=workload +case_root=tests/cases/final' --out $(COMPARE)/bad > $(COMPARE)/bad.log 2>&1; then \
+	  echo "cycle_compare passed out_valid a cycle late"; exit 1; fi
+	grep -q '^DIFF test=workload,case_root=final: clk cycle [0-9]* ([0-9.]* ns): out_valid late_valid ' $(COMPARE)/bad.log
+	grep -q '^FAIL test=workload,case_root=final: .* first out_valid at clk cycle ' $(COMPARE)/bad.log
+	grep -q '^FAIL cycle compare: late_valid against eco, 0 of 1 runs alike' $(COMPARE)/bad.log
+	@echo "cycle_compare fails on out_valid a cycle late, as it should"
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(EQ_DIR) $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) \
