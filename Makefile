@@ -37,7 +37,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(filter-out scripts/cell_counts.py scripts/stream_gds.py scripts/eco_patch.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
                $(SDC) tools/tools.mk flow/spares.tcl $(REVISION_SETTINGS)
 
-.PHONY: block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
+.PHONY: check_layout_lp own_checks_bad_lp block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
 .PHONY: scan_shift_bad reset_x_bad clock_latency_bad utilization_bad compare_revisions compare_revisions_bad
@@ -309,8 +309,15 @@ mutants_eco: eco_src
 	signoff run $(SIGNOFF_ECO) --only coverage,mutants --out build/signoff_mutants_eco -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
-ci: lint bench mutants bench_eco mutants_eco synth equiv flow check_layout check_layout_bad own_checks_bad \
-    equiv_placed early
+# The low-power revision's flow to placement takes the place of the base revision's.
+ci: lint lint_lp bench mutants bench_eco mutants_eco bench_lp mutants_lp block_delay block_delay_bad \
+    compare_lp compare_bad synth check_layout_lp check_layout_bad own_checks_bad_lp equiv_placed_lp early_lp
+
+check_layout_lp: placed_lp
+	$(MAKE) check_layout $(LP_LAYOUT)
+
+own_checks_bad_lp: placed_lp
+	$(MAKE) own_checks_bad $(LP_LAYOUT)
 
 # The project's own checks of what sign-off does not measure. The layout is the final one
 # once it is built, else the placed one.
@@ -342,6 +349,7 @@ own_checks_lp:
 	status=0; \
 	  $(MAKE) revision_checks $(LP_ARGS) || status=1; \
 	  python3 scripts/utilization.py $(FLOW_LP)/final.def --base $(NETLIST) --final $(SYNTH_LP_DIR)/$(TOP).v --spares \
+	    --name low-power \
 	    || status=1; \
 	  python3 scripts/compare_revisions.py $(FLOW)/final.def $(FLOW_LP)/final.def || status=1; \
 	  exit $$status
@@ -430,7 +438,11 @@ utilization_bad: $(NETLIST)
 	  > $(OWN)/utilization_bad.log 2>&1; then \
 	  echo "utilization passed an outline too small for the base netlist"; exit 1; fi
 	grep -q '^FAIL base utilization' $(OWN)/utilization_bad.log
-	@echo "utilization fails on the small outline, as it should"
+	if python3 scripts/utilization.py tests/cases/utilization_over/layout.def --base $(NETLIST) --final $(NETLIST) \
+	  --spares > $(OWN)/utilization_spares_bad.log 2>&1; then \
+	  echo "utilization passed a layout without the spare cells it was asked to count"; exit 1; fi
+	grep -q '^FAIL outline and utilization: --spares needs the final netlist and spare cells' $(OWN)/utilization_spares_bad.log
+	@echo "utilization fails on the small outline and on missing spare cells, as it should"
 
 compare_revisions_bad:
 	@mkdir -p $(OWN)
@@ -534,9 +546,16 @@ views_lp: views_final
 	$(MAKE) views $(LP_ARGS) VIEW_REFERENCE=build/views/final/$(TOP).lef
 
 # The README's picture: the final revision's layout, scaled
-picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb
+picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
 	convert $(FLOW_ECO)/patch.png -resize 1400x -colors 256 doc/eco_patch.png
+	convert $(FLOW_LP)/spares.png -resize 1600x -colors 256 doc/low_power_spares.png
+
+# The low-power revision's band with its spare sets highlighted
+$(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
+	BUILD=$(FLOW_LP) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/spares_picture.tcl \
+	  < /dev/null 2>&1 | tee $(FLOW_LP)/spares_picture.log
+	@test -f $@ || { echo "flow/spares_picture.tcl wrote no picture"; exit 1; }
 
 # Both revisions, one whole sign-off run at a time. The own checks and the views follow
 # whatever the command's verdict, so that every miss shows.

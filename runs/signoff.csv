@@ -47,3 +47,20 @@ romansh_vse-final,setup_slack_ns,0.65386
 romansh_vse-final,synth_cells,21650
 romansh_vse-final,timed_endpoints,46364
 romansh_vse-final,wire_length_um,2.11728e+06
+romansh_vse_low_power,bench_cycles,21193
+romansh_vse_low_power,bench_out_pixels_per_cycle,1
+romansh_vse_low_power,cell_area_um2,447589
+romansh_vse_low_power,core_area_um2,3.41814e+06
+romansh_vse_low_power,die_area_um2,3.50327e+06
+romansh_vse_low_power,die_aspect,2.15273
+romansh_vse_low_power,excepted_endpoints,788
+romansh_vse_low_power,exceptions,8
+romansh_vse_low_power,hold_slack_ns,0.075127
+romansh_vse_low_power,logic_power_mw,32.7201
+romansh_vse_low_power,max_delays_ns,13.333
+romansh_vse_low_power,period_ns,13.333
+romansh_vse_low_power,power_mw,80.9173
+romansh_vse_low_power,setup_slack_ns,0.657471
+romansh_vse_low_power,synth_cells,22113
+romansh_vse_low_power,timed_endpoints,46952
+romansh_vse_low_power,wire_length_um,2.07499e+06

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--base", required=True, help="the base revision's synthesized netlist")
     parser.add_argument("--final", help="the final revision's synthesized netlist, where it is built")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--name", default="final", help="the revision of --final, as the report names it")
     parser.add_argument("--spares", action="store_true",
                         help="add the layout's spare cells (spare_*) to the final netlist's area")
     args = parser.parse_args()
@@ -54,7 +55,7 @@ def main():
                 raise ValueError(f"no size for the spare cells {', '.join(missing)}")
             spare_area = sum(library.size[master][0] * library.size[master][1] for master in spares)
             final = (final[0] + spare_area, final[1] + len(spares))
-            print(f"spares: {len(spares)} cells, {spare_area:.0f} um2, counted in the final netlist's area")
+            print(f"spares: {len(spares)} cells, {spare_area:.0f} um2, counted in the {args.name} netlist's area")
     except (OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"FAIL outline and utilization: {error}")
         sys.exit(1)
@@ -82,7 +83,7 @@ def main():
     if final:
         limit = float(settings["utilization_limit"])
         utilization = final[0] / placeable
-        report("final utilization", utilization <= limit + 0.0005,
+        report(f"{args.name} utilization", utilization <= limit + 0.0005,
                f"{100 * utilization:.1f} % ({final[0]:.0f} um2 of {final[1]} cells after scan in the same "
                f"outline), at most {100 * limit:.0f} %, {100 * (final[0] / base_area - 1):+.1f} % on the base")
     else:
