@@ -14,3 +14,8 @@ route-a4-final,6524956,finish and whole sign-off,0.654,0,0.033,none short,0,4460
 release-1.0,cd83e3e,make signoff from a clean checkout and --release,0.553,0,0.071,none short,0,412751,"both revisions SIGNOFF PASS (30 items each), own checks and views pass, --release SIGNOFF PASS on each; 41 min 45 s; layouts equal to route-a4's; final revision setup +0.654 ns, hold +0.033 ns"
 eco-fill,6fdb422,ECO of the fill limit on the routed final revision and whole sign-off,0.705,0,0.033,none short,0,447344,"134 cells added (123 patch, 11 repair), 15 removed, none moved, 886 nets rerouted; SIGNOFF PASS (30 items) with --record; own checks pass; 47.0 % after scan"
 release-1.1,00d7810,make signoff from a clean checkout and --release on the ECO configuration,0.705,0,0.033,none short,0,447344,"base, final and ECO SIGNOFF PASS (30, 30, 31 items), own checks and views pass, --release SIGNOFF PASS on the ECO; 50 min 28 s; layouts equal to route-a4, route-a4-final and eco-fill; CI 9 min 9 s"
+power-base,04160f9,sign-off's power check on the ECO revision's routed layout,,,,,,447344,"102.24 mW: 56.30 in the SRAMs (40 assumed), 45.93 in the logic; alignment delay 14.1 mW"
+lp-16,f6c64a0,low-power revision routed with sparse gate copies of up to 16 registers; slack electrical clocks power,0.537,0,0.056,none short,0,,"82.93 mW, logic 34.73 mW over the 34 mW goal; 3 slew pins and 1 load over at ss"
+lp-a,f6c64a0,low-power revision routed with sparse gates split by reach alone; slack electrical clocks power,0.623,0,0.070,none short,0,,"81.24 mW, logic 33.05 mW; insertion 3.402 ns at ss"
+lp-b,f6c64a0,low-power revision routed with sparse gate copies of up to 64 registers; slack electrical clocks power,0.657,0,0.075,none short,0,447589,"80.92 mW, logic 32.72 mW; insertion 3.410 ns at ss"
+lp-signoff,6216d1c,whole sign-off of the low-power revision with --record,0.657,0,0.075,none short,0,447589,"SIGNOFF PASS (29 items), power goals met; layout equal to lp-b's; own checks and views pass; 48.0 % after scan with 264 spare cells"
