@@ -557,18 +557,23 @@ $(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
 	  < /dev/null 2>&1 | tee $(FLOW_LP)/spares_picture.log
 	@test -f $@ || { echo "flow/spares_picture.tcl wrote no picture"; exit 1; }
 
-# Both revisions, one whole sign-off run at a time. The own checks and the views follow
+# Every revision, one whole sign-off run at a time. The own checks, the cycle comparisons and
+# the views follow
 # whatever the command's verdict, so that every miss shows.
-signoff: layout layout_final layout_eco
+signoff: layout layout_final layout_eco layout_lp
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(FINAL_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(SIGNOFF_LP) -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
 	  $(MAKE) -k own_checks_eco || status=1; \
+	  $(MAKE) -k own_checks_lp || status=1; \
+	  $(MAKE) -k compare_lp compare_eco_final || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views_final || status=1; \
 	  $(MAKE) views_eco || status=1; \
+	  $(MAKE) views_lp || status=1; \
 	  exit $$status
 
 # Cycle-by-cycle comparison of two revisions' output ports over every run of a bench. The ECO
@@ -606,6 +611,7 @@ compare_bad: eco_src
 	@echo "cycle_compare fails on out_valid a cycle late, as it should"
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(EQ_DIR) $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) \
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(EQ_DIR) build/eq_lp \
+	  $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) $(FLOW_LP) build/compare build/signoff_bench_lp build/signoff_early_lp \
 	  build/eco $(OWN) build/views build/cases.log build/signoff_bench_eco \
 	  build/signoff_bench build/signoff_bench_final build/signoff_early
