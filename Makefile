@@ -558,8 +558,7 @@ $(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
 	@test -f $@ || { echo "flow/spares_picture.tcl wrote no picture"; exit 1; }
 
 # Every revision, one whole sign-off run at a time. The own checks, the cycle comparisons and
-# the views follow
-# whatever the command's verdict, so that every miss shows.
+# the views follow whatever the command's verdict, so that every miss shows.
 signoff: layout layout_final layout_eco layout_lp
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
