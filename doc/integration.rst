@@ -270,6 +270,109 @@ The chip must do the following to use it.
   chains against 1,371 or 1,372), which the test program must follow.
 
 
+Low-power revision
+==================
+
+The low-power revision (release 1.2) takes the place of the ECO revision with no change the
+chip can see: the same die, core, pins (name, layer, shape and order), SRAM places, register
+map and ``ID`` (0x56534002), and from a reset the same value on every output port in every
+cycle. It is laid out afresh from its own RTL, so every view is its own.
+
+The chip must do the following to use it.
+
+* Take its Liberty models, SPEF, netlist and SDC from ``build/views/low_power`` and its GDS
+  from ``build/flow_lp/final.gds`` in place of the ECO revision's. The abstract LEF keeps the
+  size and the 189 pins of the final revision's and differs in the obstructions on met1 to
+  met4, where the routed wires differ, as the check of the views reports.
+* Expect the scan chains to change in length: 1,397 or 1,398 flops on the eight core chains
+  and 58 on the register chain, which the test program must follow.
+* Budget about 81 mW on the workload in place of 102 mW (run lp-signoff).
+
+.. list-table:: Low-power revision against the ECO revision (runs lp-signoff and eco-fill)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO revision
+     - Low-power revision
+   * - Insertion delay of ``clk`` at ss, latest and mean
+     - 3.299 ns, 2.989 ns
+     - 3.410 ns, 3.098 ns
+   * - Insertion delay of ``clk`` at ff, latest and mean
+     - 1.216 ns, 1.120 ns
+     - 1.248 ns, 1.160 ns
+   * - Port registers from the mean arrival at ss
+     - within 0.19 ns
+     - within 0.235 ns
+   * - Power on the workload at tt (SRAMs' Liberty power)
+     - 102.2 mW (16.3 mW)
+     - 80.9 mW (8.2 mW)
+   * - Static IR drop
+     - 0.057%
+     - 0.049% (0.875 mV)
+
+Spare cells
+-----------
+
+The revision carries 24 sets of spare cells for later metal-only changes. A set holds
+``dfxtp_1``, ``mux2_1``, ``a22o_1``, ``a21oi_1``, two ``nand2_1``, ``nor2_1``, two ``inv_2``,
+``buf_2`` and a ``conb_1`` whose low output ties every input of the set, the flop's clock
+and data included; the outputs are open. The cells are named
+``spare_<column>_<row>_<index>_<cell>`` (the tie cell ``spare_<column>_<row>_tie``), so
+``get_cells spare_*`` finds them, and they are fixed and marked don't-touch. A change that
+uses the flop joins its clock pin to the nearest leaf of its clock and leaves it out of the
+scan chains, or adds it to a chain as the 1.1 patch did.
+
+The sets stand in two rows across the band, 227 um apart in each row, the rows staggered by
+half that, so that every point of the band is within 146.6 um of a set. Where a row meets a
+turned macro, its sets stand just past the macro's face towards the band. The places are
+those of the tie cells (lower-left corner, um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Column
+     - Row 0 (x, y)
+     - Row 1 (x, y)
+   * - 0
+     - 66.7, 728.96
+     - 180.32, 731.68
+   * - 1
+     - 293.94, 728.96
+     - 407.56, 734.40
+   * - 2
+     - 521.18, 544.00
+     - 634.34, 731.68
+   * - 3
+     - 745.20, 544.00
+     - 860.66, 734.40
+   * - 4
+     - 975.66, 544.00
+     - 1,088.36, 731.68
+   * - 5
+     - 1,198.76, 544.00
+     - 1,316.06, 731.68
+   * - 6
+     - 1,429.68, 546.72
+     - 1,543.76, 731.68
+   * - 7
+     - 1,655.08, 541.28
+     - 1,770.08, 731.68
+   * - 8
+     - 1,885.08, 541.28
+     - 1,998.24, 731.68
+   * - 9
+     - 2,111.40, 546.72
+     - 2,225.02, 731.68
+   * - 10
+     - 2,337.72, 544.00
+     - 2,451.80, 552.16
+   * - 11
+     - 2,565.88, 544.00
+     - 2,679.50, 546.72
+
+
 What differs between the revisions
 ==================================
 
@@ -286,9 +389,9 @@ each revision.
 Hand-off views
 ==============
 
-``make views`` (and ``make views_final`` and ``make views_eco``) builds each revision's
-views from its routed layout into ``build/views/base``, ``build/views/final`` and
-``build/views/eco``; ``make signoff`` builds all three.
+``make views`` (and ``make views_final``, ``make views_eco`` and ``make views_lp``) builds
+each revision's views from its routed layout into ``build/views/base``, ``build/views/final``,
+``build/views/eco`` and ``build/views/low_power``; ``make signoff`` builds all four.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +417,8 @@ views from its routed layout into ``build/views/base``, ``build/views/final`` an
      - Every pin with its side, order, layer and coordinates.
    * - ``build/flow/final.gds``
      - The merged layout with the SRAM macros (``build/flow_final`` for the final revision,
-       ``build/flow_eco`` for the ECO revision).
+       ``build/flow_eco`` for the ECO revision, ``build/flow_lp`` for the low-power
+       revision).
 
 A script of the project compares the two revisions' layouts (every pin's name, layer,
 coordinates and side, every SRAM's name, place and orientation, the die and the core) and
