@@ -1200,6 +1200,8 @@ Power plan
 
 Together the taken measures come to about 20 mW: about 81.7 mW in all (goal 84) and about
 33.5 mW of logic (goal 34). The logic estimate has little margin, and the layout decides it.
+The routed revision drew 80.9 mW in all and 32.7 mW in the logic (run lp-signoff, recorded in
+*Power recovery of the low-power revision*).
 
 Read data of a gated bank
 -------------------------
@@ -1255,6 +1257,9 @@ nearest leaf of its clock, as the 1.1 patch did with new flops. The sets are nam
 ``spare_<column>_<row>_<cell>`` and placed after global placement in two rows at a quarter
 and three quarters of the band's height, 12 sets a row at a pitch of 227 um, the rows
 staggered by half a pitch, so that every point of the band is within about 150 um of a set.
+A set that would stand over a turned macro stands just past the macro's face towards the
+band. The stage measures the farthest point of the band from a set on a 10 um grid (146.6 um
+in the layout) and stops beyond 155 um.
 They are fixed and marked don't-touch, so repair and hold fixing keep them.
 
 The area limit cuts the sets down. The revision's netlist is at 47.7% after scan, and 24
