@@ -1,6 +1,6 @@
-=================================
-Romansh-VSE releases 1.0 and 1.1
-=================================
+================================
+Romansh-VSE releases 1.0 to 1.2
+================================
 
 Release 1.0 is commit cd83e3e of this repository; the commits after it change only the
 run records, the documents and the tools notes, which no build step reads. It holds both revisions of
@@ -166,3 +166,81 @@ Open items
   cleared every antenna on this patch (record ``runs/eco_fill_limit.rst``).
 * The limits of release 1.0 above still hold for the ECO revision, with its hold margin at
   ff at +0.033 ns and its clock insertion delay at 3.299 ns at ss.
+
+Release 1.2
+===========
+
+Release 1.2 adds the low-power revision: the ECO revision's function, ports, register map and
+``ID`` from RTL of its own, laid out through the whole flow in the base outline, with finer
+clock gates and 24 sets of spare cells. From a reset it gives the ECO revision's value on
+every output port in every cycle, and it draws 80.9 mW on the workload against the ECO
+revision's 102.2 mW. Releases 1.0 and 1.1 stay as they are: their RTL, patches, bench and
+scripts build the same databases as before.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - RTL
+     - ``rtl_low_power/``, listed with the unchanged units by
+       ``designs/romansh_vse_low_power.json``: the fill limit folded in, block delays
+       (``vse_block_delay``) for the alignment and tag delays, and a clock gate for each
+       SRAM bank and for each bank's capture flops (*Romansh-VSE specification*, section
+       "Low-power revision")
+   * - Testbench
+     - The ECO revision's bench and cases, unchanged. ``scripts/cycle_compare.py`` compares
+       every output port of two revisions in every cycle of every bench run
+       (``make compare_lp``, ``make compare_eco_final``), and ``tests/units`` compares the
+       block delay with the shift register it replaces (``make block_delay``)
+   * - Layout
+     - The common flow with ``flow/settings_low_power.tcl``: spare sets placed before
+       placement repair (``flow/spares.tcl``), and copies of the sparsely opened gates of
+       up to 64 registers (``make layout_lp``)
+   * - Sign-off
+     - ``signoff/romansh_vse_low_power.toml`` with the revision's limits and its two power
+       goals
+
+Rebuilding
+----------
+
+``make signoff`` builds and signs off all four configurations (base, final, ECO and
+low-power), then the own checks, the cycle comparisons and the views of each. ``signoff run
+signoff/romansh_vse_low_power.toml --release`` judges the low-power revision's release bars.
+
+Status
+------
+
+The low-power revision is signed off. Release 1.2 is commit 438a00f. ``make signoff`` from
+a clean checkout of it took 69 minutes and gave SIGNOFF PASS on all four configurations (30,
+30, 31 and 30 items), with both power goals met on the low-power revision (80.9 mW against
+84, 32.7 mW of logic against 34), every own check, both cycle comparisons and every view
+check passing, and all four layouts byte-equal to the working build's. ``signoff run
+signoff/romansh_vse_low_power.toml --release`` then gave SIGNOFF PASS (record
+``runs/release_1_2.rst``). The power before and after, by unit, kind and measure, is in
+``runs/power_recovery.rst``. ``signoff/pending`` is empty. The commits after 438a00f change
+only the records and the documents.
+
+Open items
+----------
+
+* The low-power revision's margins are thin: 0.09 ns of clock insertion delay at ss
+  (3.410 ns against 3.5 ns) and 0.04 points of utilization (47.96 % against 48 %, the spare
+  cells included).
+* Each spare set holds one flop, where the 1.1 patch's proportion would give it two, because
+  a second flop a set does not fit under the utilization limit.
+* The four mutants that survive on the low-power RTL change no output in the bench runs and
+  in lock-step runs of their own, and are argued in the testbench's notes, not caught.
+* The equality with the ECO revision holds from a reset; after scan shift the ``out_*`` data
+  while ``out_valid`` is low may differ until the first pixel (design review, row L7).
+* The macro's drop of its read data 1 ns after a rising edge is not in its Liberty view and
+  is timed in no revision (design review, row L2).
+* The cycle-by-cycle comparison that release 1.1 lacked now exists: the ECO revision at
+  ``FILL_LIMIT`` 32 equals the final revision in every output port and cycle of the final
+  bench's 11 runs, but for the reads of ``ID`` and of 0x08, which differ by design.
+* The limits of release 1.0 still hold: SRAM figures on a typical-only view and the tuned
+  antenna margin.

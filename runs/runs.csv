@@ -19,3 +19,4 @@ lp-16,f6c64a0,low-power revision routed with sparse gate copies of up to 16 regi
 lp-a,f6c64a0,low-power revision routed with sparse gates split by reach alone; slack electrical clocks power,0.623,0,0.070,none short,0,,"81.24 mW, logic 33.05 mW; insertion 3.402 ns at ss"
 lp-b,f6c64a0,low-power revision routed with sparse gate copies of up to 64 registers; slack electrical clocks power,0.657,0,0.075,none short,0,447589,"80.92 mW, logic 32.72 mW; insertion 3.410 ns at ss"
 lp-signoff,6216d1c,whole sign-off of the low-power revision with --record,0.657,0,0.075,none short,0,447589,"SIGNOFF PASS (29 items), power goals met; layout equal to lp-b's; own checks and views pass; 48.0 % after scan with 264 spare cells"
+release-1.2,438a00f,make signoff from a clean checkout and --release on the low-power configuration,0.657,0,0.075,none short,0,447589,"base, final, ECO and low-power SIGNOFF PASS (30, 30, 31, 30 items), own checks, cycle comparisons and views pass, --release SIGNOFF PASS on the low-power revision; 68 min 47 s; layouts equal to route-a4, route-a4-final, eco-fill and lp-signoff; 80.9 mW, logic 32.7 mW"
