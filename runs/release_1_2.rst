@@ -74,3 +74,6 @@ placed equivalence and early sign-off in place of the base revision's flow) pass
 9412d24 in a separate clean clone in 13 minutes 35 seconds. The commits from there to
 438a00f change the documents, the tools notes and the ``signoff`` and ``clean`` targets, which
 ``make ci`` does not run.
+
+CI passed again on commit bfc2d22, the release record's own commit, in a clean clone in 12
+minutes 28 seconds.
