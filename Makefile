@@ -37,6 +37,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(filter-out scripts/cell_counts.py scripts/stream_gds.py scripts/eco_patch.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
                $(SDC) tools/tools.mk flow/spares.tcl $(REVISION_SETTINGS)
 
+.PHONY: metal_src synth_metal lint_metal bench_metal mutants_metal
 .PHONY: check_layout_lp own_checks_bad_lp block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
@@ -187,6 +188,44 @@ block_delay_bad:
 
 bench_lp: eco_src
 	signoff run $(SIGNOFF_LP) --only lock,design,bench --out build/signoff_bench_lp -j $(SIGNOFF_CORES)
+
+# Metal revision: the low-power revision with the patches of eco/metal/ (STATUS bit 7 and
+# revision 0x03), applied to a copy of the low-power sources and of the ECO revision's patched
+# bench, so that the low-power files and the fill-limit patches stay as they are. It is made
+# on the routed low-power database with the spare cells and metal alone.
+METAL_SRC := build/metal/src
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_DESIGN := designs/$(TOP)_metal.json
+RTL_METAL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP)_metal.json"))["files"]))')
+SYNTH_METAL_DIR := build/synth_metal
+FLOW_METAL := build/flow_metal
+SIGNOFF_METAL := signoff/$(TOP)_metal.toml
+
+$(STAMPS)/metal_src: $(wildcard rtl/*.sv rtl_final/*.sv rtl_low_power/*.sv tests/tb/*.sv) $(ECO_PATCHES) \
+                     $(METAL_PATCHES) FORCE
+	$(call stamp)
+
+$(METAL_SRC)/applied: $(STAMPS)/metal_src $(ECO_SRC)/applied
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)/tests
+	cp -r rtl rtl_final rtl_low_power $(METAL_SRC)/
+	cp -r $(ECO_SRC)/tests/tb $(METAL_SRC)/tests/
+	for patch in $(METAL_PATCHES); do patch -p1 -d $(METAL_SRC) --no-backup-if-mismatch --forward < $$patch; done
+	touch $@
+
+metal_src: $(METAL_SRC)/applied
+
+synth_metal: metal_src
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_METAL_DIR) RTL="$(RTL_METAL)"
+
+lint_metal: metal_src
+	$(LINT) $(TOP) $(RTL_METAL)
+
+bench_metal: metal_src
+	signoff run $(SIGNOFF_METAL) --only lock,design,bench --out build/signoff_bench_metal -j $(SIGNOFF_CORES)
+
+mutants_metal: metal_src
+	signoff run $(SIGNOFF_METAL) --only coverage,mutants --out build/signoff_mutants_metal -j $(SIGNOFF_CORES)
 
 # Equivalence of the synthesized netlist with the RTL
 $(STAMPS)/equiv: $(NETLIST) $(RTL) $(EQ_DEPS) FORCE

@@ -318,8 +318,9 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
    * - 0x00
      - ``ID``
      - [31:16] 0x5653, [15:8] ``MAX_DISP``, [7:0] revision: 0x01 in the base and final
-       revisions, 0x02 in the ECO and low-power revisions
-     - 0x56534001 at ``MAX_DISP`` 64 (ECO and low-power revisions 0x56534002)
+       revisions, 0x02 in the ECO and low-power revisions, 0x03 in the metal revision
+     - 0x56534001 at ``MAX_DISP`` 64 (ECO and low-power revisions 0x56534002, metal
+       revision 0x56534003)
      - RO
    * - 0x01
      - ``COMMIT``
@@ -358,14 +359,16 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - RW, staging
    * - 0x08
      - ``FILL_LIMIT``
-     - ECO and low-power revisions only. [5:0] longest run of holes along a row that is
+     - ECO, low-power and metal revisions only. [5:0] longest run of holes along a row that is
        filled. 0 turns filling off, and 33 to 63 act as 32.
      - 32 (0x20)
      - RW, staging
    * - 0x10
      - ``STATUS``
      - [0] ``EOL_ERR_L``, [1] ``EOL_ERR_R``, [2] ``EARLY_EOF_L``, [3] ``EARLY_EOF_R``,
-       [4] ``DROP_L``, [5] ``DROP_R``, [6] ``LOST_EOF``
+       [4] ``DROP_L``, [5] ``DROP_R``, [6] ``LOST_EOF``; in the metal revision also
+       [7] ``OUT_STALL``, set at every ``clk`` edge at which ``out_valid`` is 1 and
+       ``out_ready`` is 0, outside a core reset. In the other revisions bit 7 reads 0.
      - 0
      - RW1C, sticky
    * - 0x11
@@ -385,7 +388,7 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - 0
      - RO
 
-A read of 0x02 to 0x07, and of 0x08 in the ECO and low-power revisions, returns the staging value as
+A read of 0x02 to 0x07, and of 0x08 in the ECO, low-power and metal revisions, returns the staging value as
 written, so ``DROP_ROWS`` written as 0 reads 0 and ``FILL_LIMIT`` written as 63 reads 63. In
 the base and final revisions 0x08 is unused. The staging set reaches the pixels only through a commit, as given in
 `Registers and the frame`_. The counters are 32 bits wide and wrap to 0. Every register
@@ -462,9 +465,29 @@ Status and counters
    * - The pixel with ``out_eof`` is a hole.
      - It is counted in the hole count of its own frame.
    * - An event sets a ``STATUS`` bit at the edge at which a write of 1 clears it.
+       In the metal revision this holds for ``OUT_STALL`` too: ``out_valid`` is 1 and
+       ``out_ready`` is 0 at the edge at which the write of 1 to bit 7 lands.
      - The bit stays set.
+   * - A write of 1 to a ``STATUS`` bit lands at an edge without its event.
+     - The bit reads 0 from the next access on. For ``OUT_STALL`` the edge is one with
+       ``out_ready`` high or ``out_valid`` low.
    * - A ``STATUS`` write has 0 in a bit.
      - That bit is unchanged.
+   * - A read of ``STATUS`` lands at the edge at which an event first sets a bit
+       (``OUT_STALL`` included).
+     - Returns the bit as it stood before that edge, 0. The next read returns 1.
+   * - Metal revision: ``out_ready`` is 0 while ``out_valid`` is 0.
+     - ``OUT_STALL`` is not set.
+   * - Metal revision: ``out_valid`` is 1 and ``out_ready`` is 0 for one or more edges.
+     - ``OUT_STALL`` is set from the first such edge on and stays set until a write of 1
+       to bit 7 or a core reset. The other bits, the counters and the pixels are as
+       without the bit.
+   * - Metal revision: a core reset takes effect in the middle of an output stall.
+     - ``OUT_STALL`` reads 0 after the reset, as every ``STATUS`` bit does; ``out_valid``
+       is 0 during the reset, so the stall ends with it. It is set again only by a stall
+       after the reset.
+   * - Metal revision: a port reset alone, during or after a stall.
+     - ``OUT_STALL`` keeps its value, like every register.
    * - Both streams drop a pixel in the same cycle.
      - ``DROP_COUNT`` counts both.
    * - A counter at 0xFFFFFFFF counts once more.
@@ -651,7 +674,7 @@ has here.
 Fill limit
 ----------
 
-In the ECO and low-power revisions each frame fills its runs of holes up to its own
+In the ECO, low-power and metal revisions each frame fills its runs of holes up to its own
 ``FILL_LIMIT``, the
 value committed for it, taken as L = min(``FILL_LIMIT``, 32). A run of at most L holes with
 a border is filled by the rule of the final revision (*Romansh-VSE specification*, section
