@@ -37,7 +37,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(filter-out scripts/cell_counts.py scripts/stream_gds.py scripts/eco_patch.py $(CHECK_SCRIPTS),$(wildcard scripts/*.py)) \
                $(SDC) tools/tools.mk flow/spares.tcl $(REVISION_SETTINGS)
 
-.PHONY: metal_src synth_metal lint_metal bench_metal mutants_metal
+.PHONY: metal_src synth_metal lint_metal bench_metal mutants_metal layout_metal own_checks_metal views_metal
 .PHONY: check_layout_lp own_checks_bad_lp block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
@@ -311,6 +311,44 @@ $(FLOW_ECO)/1_patch.odb: $(STAMPS)/flow_eco
 layout_eco: layout_final synth_eco
 	$(MAKE) $(FLOW_ECO)/1_patch.odb
 
+# Metal revision: the routed low-power layout with the patch of eco/metal/ on its spare cells
+# The plan maps the patch onto spare cells and the stage rewires them and routes the changed
+# nets on met1 to met3 alone. Where held metal shuts a spare output in, the stage names it and
+# the plan passes over that cell in the next of at most four tries.
+METAL_START := $(FLOW_LP)/final
+METAL_PLAN = python3 scripts/metal_patch.py $(METAL_START).v $(SYNTH_METAL_DIR)/$(TOP).v --def $(METAL_START).def \
+  --lib $(TT_LIB) --plan eco/metal/patch.toml --clock clk --clock clk_reg --skip-port 'scan_out.*' \
+  --shut $(FLOW_METAL)/shut_pins.txt --json $(FLOW_METAL)/metal.json --tcl $(FLOW_METAL)/metal_edits.tcl
+
+$(STAMPS)/flow_metal: $(METAL_START).def $(METAL_START).v $(SYNTH_METAL_DIR)/$(TOP).v eco/metal/patch.toml \
+                      flow/metal.tcl flow/metal_access.tcl flow/metal_finish.tcl scripts/metal_patch.py \
+                      scripts/eco_patch.py scripts/def_splice.py $(FLOW_COMMON) $(VIEW_SCRIPTS) FORCE
+	$(call stamp)
+
+$(FLOW_METAL)/1_metal.odb: $(STAMPS)/flow_metal
+	rm -rf $(FLOW_METAL)
+	mkdir -p $(FLOW_METAL)/reports
+	cp -r $(FLOW_LP)/sram $(FLOW_METAL)/
+	BUILD=$(FLOW_METAL) START_DEF=$(METAL_START).def THREADS=$(PNR_THREADS) $(PNR) flow/metal_access.tcl 2>&1 \
+	  | tee $(FLOW_METAL)/0_access.log
+	touch $(FLOW_METAL)/shut_pins.txt
+	for try in 1 2 3 4; do \
+	  $(METAL_PLAN) 2>&1 | tee $(FLOW_METAL)/plan_$$try.log; \
+	  if BUILD=$(FLOW_METAL) START_DEF=$(METAL_START).def THREADS=$(PNR_THREADS) $(PNR) flow/metal.tcl \
+	    > $(FLOW_METAL)/1_metal_$$try.log 2>&1; then break; fi; \
+	  tail -5 $(FLOW_METAL)/1_metal_$$try.log; \
+	  test -s $(FLOW_METAL)/shut_pin.txt -a $$try -lt 4 || { echo "flow/metal.tcl failed, see $(FLOW_METAL)/1_metal_$$try.log"; exit 1; }; \
+	  cat $(FLOW_METAL)/shut_pin.txt >> $(FLOW_METAL)/shut_pins.txt; \
+	done
+	grep '^metal' $(FLOW_METAL)/1_metal_*.log
+	python3 scripts/def_splice.py $(FLOW_METAL)/metal_edit.def $(FLOW_METAL)/metal_route.def \
+	  --nets $(FLOW_METAL)/metal_nets.txt --out $(FLOW_METAL)/metal_spliced.def
+	BUILD=$(FLOW_METAL) THREADS=$(PNR_THREADS) $(PNR) flow/metal_finish.tcl 2>&1 | tee $(FLOW_METAL)/2_metal_finish.log
+	@test -f $@ -a -f $(FLOW_METAL)/final.def || { echo "flow/metal_finish.tcl wrote no $@ or final.def"; exit 1; }
+
+layout_metal: layout_lp synth_metal
+	$(MAKE) $(FLOW_METAL)/1_metal.odb
+
 # Netlist and DEF of the placed design, for the equivalence check and the early sign-off
 $(PLACED).v $(PLACED).def &: $(PLACED).odb
 	printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' $< $(PLACED).v $(PLACED).def > $(FLOW)/export.tcl
@@ -383,6 +421,21 @@ ECO_ARGS := FLOW=$(FLOW_ECO) SYNTH_DIR=$(SYNTH_ECO_DIR) RTL="$(RTL_ECO)" DESIGN=
 # and SRAMs against the base revision
 LP_ARGS := $(LP_LAYOUT) DESIGN=$(LP_DESIGN) SIGNOFF_OUT=build/signoff/$(TOP)_low_power OWN=build/own/low_power \
            VIEWS=build/views/low_power
+
+# The metal revision: its own checks, its utilization with the spare cells (used ones too),
+# its pins and SRAMs against the base revision, and its layers below mcon against the
+# low-power revision's GDS
+METAL_ARGS := FLOW=$(FLOW_METAL) SYNTH_DIR=$(SYNTH_METAL_DIR) RTL="$(RTL_METAL)" DESIGN=$(METAL_DESIGN) \
+              SIGNOFF_OUT=build/signoff/$(TOP)_metal OWN=build/own/metal VIEWS=build/views/metal
+
+own_checks_metal:
+	status=0; \
+	  $(MAKE) revision_checks $(METAL_ARGS) || status=1; \
+	  python3 scripts/utilization.py $(FLOW_METAL)/final.def --base $(NETLIST) --final $(SYNTH_METAL_DIR)/$(TOP).v \
+	    --spares --name metal || status=1; \
+	  python3 scripts/compare_revisions.py $(FLOW)/final.def $(FLOW_METAL)/final.def || status=1; \
+	  $(MAKE) gds_base_layers || status=1; \
+	  exit $$status
 
 own_checks_lp:
 	status=0; \
@@ -494,6 +547,35 @@ compare_revisions_bad:
 	grep -q '^PASS core' $(OWN)/compare_revisions_bad.log
 	@echo "compare_revisions fails on the moved pin and the turned SRAM, as it should"
 
+# Every GDS layer below mcon of the metal revision against the low-power revision, and the
+# same comparison on a copy of the low-power GDS with one flip-flop moved by 4.6 um, which
+# must fail. Either GDS can be given on the command line.
+.PHONY: gds_base_layers gds_base_layers_bad
+
+PYTHON_EXE ?= python3
+GDS_BASE := $(FLOW_LP)/final.gds
+GDS_METAL := $(FLOW_METAL)/final.gds
+GDS_MOVED := $(OWN)/gds_moved/moved.gds
+GDS_COMPARE := timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/gds_base_layers.py --top $(TOP)
+
+gds_base_layers:
+	@mkdir -p $(OWN)
+	$(GDS_COMPARE) $(GDS_BASE) $(GDS_METAL) --report $(OWN)/gds_base_layers.txt
+
+gds_base_layers_bad:
+	@mkdir -p $(dir $(GDS_MOVED))
+	$(PYTHON_EXE) tests/cases/gds_moved/move_cell.py $(GDS_BASE) $(GDS_MOVED) --master sky130_fd_sc_hd__sdfxtp_1 \
+	  --dx 4.6
+	if $(GDS_COMPARE) $(GDS_BASE) $(GDS_MOVED) > $(OWN)/gds_base_layers_bad.log 2>&1; then \
+	  echo "gds_base_layers passed a layout with a moved flip-flop"; exit 1; fi
+	grep -q '^FAIL diff.drawing 65/20: shapes [0-9]* and [0-9]*, xor [1-9]' $(OWN)/gds_base_layers_bad.log
+	grep -q '^FAIL poly.drawing 66/20: shapes [0-9]* and [0-9]*, xor [1-9]' $(OWN)/gds_base_layers_bad.log
+	grep -q '^FAIL li1.drawing 67/20: shapes [0-9]* and [0-9]*, xor [1-9]' $(OWN)/gds_base_layers_bad.log
+	grep -q '^SKIP metal layers: mcon.drawing 67/44, .*met1.drawing 68/20' $(OWN)/gds_base_layers_bad.log
+	grep -q '^FAIL base layers: [0-9]* of [0-9]* layers differ: .*diff.drawing 65/20, .*poly.drawing 66/20' \
+	  $(OWN)/gds_base_layers_bad.log
+	@echo "gds_base_layers fails on the moved flip-flop, as it should"
+
 # Hand-off views
 # One revision at a time, from a routed layout that these rules never build: a missing layout
 # file stops them. The timing views take one session a corner, so run them without -j to keep
@@ -584,6 +666,10 @@ views_eco: views_final
 views_lp: views_final
 	$(MAKE) views $(LP_ARGS) VIEW_REFERENCE=build/views/final/$(TOP).lef
 
+# The metal revision keeps the low-power revision's abstract.
+views_metal: views_lp
+	$(MAKE) views $(METAL_ARGS) VIEW_REFERENCE=build/views/low_power/$(TOP).lef
+
 # The README's picture: the final revision's layout, scaled
 picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
@@ -647,6 +733,51 @@ compare_bad: eco_src
 	grep -q '^FAIL test=workload,case_root=final: .* first out_valid at clk cycle ' $(COMPARE)/bad.log
 	grep -q '^FAIL cycle compare: late_valid against eco, 0 of 1 runs alike' $(COMPARE)/bad.log
 	@echo "cycle_compare fails on out_valid a cycle late, as it should"
+
+# The metal revision against the low-power revision over every run of the metal bench. ID reads
+# 0x03 in its low byte where the low-power revision reads 0x02, and a STATUS read may have bit 7
+# set in the metal revision alone. The low-power revision fails the metal bench's checks of both,
+# and the log gives each side's bench verdict per run.
+COMPARE_METAL_READS := --expect-read 0x00,ID,0xff,0x03,0x02 --expect-read 0x10,STATUS,0x80,0x80,0
+
+.PHONY: compare_metal compare_metal_bad
+
+compare_metal: metal_src
+	rm -rf $(COMPARE)/metal
+	@mkdir -p $(COMPARE)
+	$(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a metal=$(METAL_DESIGN) --b low_power=$(LP_DESIGN) \
+	  $(COMPARE_METAL_READS) --out $(COMPARE)/metal 2>&1 | tee $(COMPARE)/metal.log
+
+# Two bad inputs on one run with stalls: the metal revision with its stall also setting STATUS
+# bit 6, and the two revisions swapped under the same STATUS allowance, so that bit 7 is set on
+# the side where the allowance wants it clear.
+COMPARE_METAL_BAD := $(COMPARE)/metal_bad
+COMPARE_METAL_RUN := +test=stalls +seed=1 +case_root=tests/cases/final
+
+compare_metal_bad: metal_src
+	rm -rf $(COMPARE_METAL_BAD)
+	@mkdir -p $(COMPARE_METAL_BAD)
+	sed -E 's/\{out_stall, lost_eof,/{out_stall, lost_eof | out_stall,/' $(METAL_SRC)/rtl_low_power/vse_regs.sv \
+	  > $(COMPARE_METAL_BAD)/vse_regs.sv
+	grep -q 'lost_eof | out_stall' $(COMPARE_METAL_BAD)/vse_regs.sv
+	if $(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a leak=$(METAL_DESIGN) --b low_power=$(LP_DESIGN) \
+	  --replace-a $(METAL_SRC)/rtl_low_power/vse_regs.sv=$(COMPARE_METAL_BAD)/vse_regs.sv $(COMPARE_METAL_READS) \
+	  --only '$(COMPARE_METAL_RUN)' --out $(COMPARE_METAL_BAD)/leak > $(COMPARE)/metal_bad_leak.log 2>&1; then \
+	  echo "cycle_compare passed STATUS bit 7 leaking into bit 6"; exit 1; fi
+	grep -Eq '^DIFF test=stalls,seed=1,case_root=final( on [a-z_]+ inputs)?: clk_reg cycle [0-9]+ \([0-9.]+ ns\): reg_rdata leak 0x[0-9a-f]{8}, low_power 0x[0-9a-f]{8}, carrying a read of 0x10$$' \
+	  $(COMPARE)/metal_bad_leak.log
+	grep -q '^FAIL test=stalls,seed=1,case_root=final: .*first reg_rdata at clk_reg cycle ' $(COMPARE)/metal_bad_leak.log
+	grep -q '^FAIL cycle compare: leak against low_power, 0 of 1 runs alike' $(COMPARE)/metal_bad_leak.log
+	if $(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a low_power=$(LP_DESIGN) --b metal=$(METAL_DESIGN) \
+	  --expect-read 0x00,ID,0xff,0x02,0x03 --expect-read 0x10,STATUS,0x80,0x80,0 \
+	  --only '$(COMPARE_METAL_RUN)' --out $(COMPARE_METAL_BAD)/swapped > $(COMPARE)/metal_bad_swapped.log 2>&1; then \
+	  echo "cycle_compare passed STATUS bit 7 set in the wrong revision"; exit 1; fi
+	grep -Eq '^DIFF test=stalls,seed=1,case_root=final( on [a-z_]+ inputs)?: clk_reg cycle [0-9]+ \([0-9.]+ ns\): reg_rdata low_power 0x[0-9a-f]{8}, metal 0x[0-9a-f]{8}, carrying a read of 0x10$$' \
+	  $(COMPARE)/metal_bad_swapped.log
+	if grep -q '^DIFF .*carrying a read of 0x00' $(COMPARE)/metal_bad_swapped.log; then \
+	  echo "cycle_compare took the swapped ID allowance wrongly"; exit 1; fi
+	grep -q '^FAIL cycle compare: low_power against metal, 0 of 1 runs alike' $(COMPARE)/metal_bad_swapped.log
+	@echo "cycle_compare fails on STATUS bit 7 leaking into bit 6 and on bit 7 set in the wrong revision, as it should"
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(EQ_DIR) build/eq_lp \

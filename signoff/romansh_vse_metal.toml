@@ -9,3 +9,33 @@ design = "$design"
 design = "designs/romansh_vse_metal.json"
 synth = "build/synth_metal"
 flow = "build/flow_metal"
+
+# The routed low-power layout is the start. Only met1 to met3 and the vias below via3 may change,
+# so that the chip reuses the base layers and the via3, met4, via4 and met5 masks of release 1.2.
+[frozen]
+start = "build/flow_lp/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch joins 26 spare cells to the start's nets, which changes the pins of about 50 nets;
+# the nets whose met1 crosses a used spare pin are routed again with them. The stage routes 75
+# nets on run metal-a, and the bound leaves room for a plan that takes other spare sets.
+[[goal]]
+figure = "nets_rerouted"
+max = 120
