@@ -2,6 +2,8 @@
 """Every output port of two revisions, cycle by cycle, over every run of a bench."""
 
 import argparse
+import filecmp
+import itertools
 import json
 import shlex
 import subprocess
@@ -11,6 +13,9 @@ from pathlib import Path
 
 MODELS = [Path("tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"), Path("tests/models/sky130_fd_sc_hd__sdlclkp_1.v")]
 TRACE_MODULE = Path("tests/compare/port_trace.sv")
+INPUT_MODULE = Path("tests/compare/port_inputs.sv")
+REPLAY_MODULE = Path("tests/compare/port_replay.sv")
+REPLAY_TOP = "port_replay"
 RANGES_SHOWN = 6
 
 
@@ -67,16 +72,19 @@ def run_name(plusargs):
     return ",".join(words)
 
 
-def simulate(simulator, top, files, plusargs, trace, log, timeout):
+def simulate(simulator, top, files, plusargs, folder, name, timeout):
+    """Exit code and log lines of one simulation, which writes NAME.trace and NAME.inputs."""
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise CompareError(f"missing {', '.join(missing)}")
-    file_list = log.with_suffix(".f")
+    file_list, log = folder / f"{name}.f", folder / f"{name}.log"
+    trace, inputs = folder / f"{name}.trace", folder / f"{name}.inputs"
     file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
     command = shlex.split(simulator) + ["--top", top, "-f", str(file_list)] + shlex.split(plusargs) + \
-        [f"+port_trace={trace.resolve()}"]
-    log.with_suffix(".cmd").write_text(shlex.join(command) + "\n")
+        [f"+port_trace={trace.resolve()}", f"+port_inputs={inputs.resolve()}"]
+    (folder / f"{name}.cmd").write_text(shlex.join(command) + "\n")
     trace.unlink(missing_ok=True)
+    inputs.unlink(missing_ok=True)
     try:
         with open(log, "w") as output:
             finished = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
@@ -84,13 +92,79 @@ def simulate(simulator, top, files, plusargs, trace, log, timeout):
         raise CompareError(f"time-out after {timeout} s, see {log}")
     except OSError as error:
         raise CompareError(f"the simulator did not start: {error}")
+    return finished.returncode, log.read_text(errors="replace").splitlines()
 
-    verdicts = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("BENCH ")]
+
+def play_bench(simulator, top, files, plusargs, folder, name, timeout):
+    returncode, lines = simulate(simulator, top, files, plusargs, folder, name, timeout)
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
     if not verdicts:
-        raise CompareError(f"no BENCH line (exit {finished.returncode}), see {log}")
-    if finished.returncode != 0 and verdicts[-1] == "BENCH PASS":
-        raise CompareError(f"exit {finished.returncode} after BENCH PASS, see {log}")
+        raise CompareError(f"no BENCH line (exit {returncode}), see {folder / name}.log")
+    if returncode != 0 and verdicts[-1] == "BENCH PASS":
+        raise CompareError(f"exit {returncode} after BENCH PASS, see {folder / name}.log")
     return verdicts[-1]
+
+
+def replay(simulator, files, source, folder, name, timeout):
+    returncode, lines = simulate(simulator, REPLAY_TOP, files, f"+port_replay={shlex.quote(str(source.resolve()))}",
+                                 folder, name, timeout)
+    failures = [line for line in lines if line.startswith("REPLAY FAIL")]
+    if failures or returncode != 0 or not any(line.startswith("REPLAY END ") for line in lines):
+        raise CompareError(f"the replay of {source.name} into {name} stopped (exit {returncode}"
+                           f"{', ' + failures[0] if failures else ''}), see {folder / name}.log")
+
+
+def input_lines(path):
+    """Lines of an input record. Those of time 0 come as the values they end with, sorted by port,
+    because a replay sets its ports from unknown there and records them once more."""
+    if not path.is_file():
+        raise CompareError(f"no input record {path}")
+    start = {}
+    last = None
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].isdigit():
+                raise CompareError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            last = fields[1]
+            if start is not None and fields[0] == "0":
+                start[fields[1]] = fields[2]
+                continue
+            if start is not None:
+                yield from (f"0 {port} {value}" for port, value in sorted(start.items()))
+                start = None
+            yield line.rstrip("\n")
+    if start:
+        yield from (f"0 {port} {value}" for port, value in sorted(start.items()))
+    if last != "end":
+        raise CompareError(f"{path} was cut off (no end line)")
+
+
+def input_difference(path_a, path_b):
+    """The first pair of lines where two input records part, or None."""
+    for line_a, line_b in itertools.zip_longest(input_lines(path_a), input_lines(path_b), fillvalue="- end"):
+        if line_a != line_b:
+            return line_a, line_b
+    return None
+
+
+def first_parting(path_a, path_b):
+    """The first line number where two files differ, or None."""
+    if filecmp.cmp(path_a, path_b, shallow=False):
+        return None
+    with open(path_a) as lines_a, open(path_b) as lines_b:
+        for number, (line_a, line_b) in enumerate(itertools.zip_longest(lines_a, lines_b), 1):
+            if line_a != line_b:
+                return number
+    return None
+
+
+def apart_text(names, lines):
+    fields = [line.split() for line in lines]
+    times = [int(words[0]) for words in fields if words[0].isdigit()]
+    changes = ", ".join(f"{name} ends" if words[1:2] == ["end"] else f"{name} {' '.join(words[1:])}"
+                        for name, words in zip(names, fields))
+    return f"{min(times) / 1000:.3f} ns ({changes})"
 
 
 def read_trace(path):
@@ -242,9 +316,9 @@ def compare_register(lines_a, lines_b, ports, expectations, differences):
     return reads, expected_cycles
 
 
-def compare_run(run, folder, names, expectations, limit):
-    headers_a, streams_a = read_trace(folder / f"{names[0]}.trace")
-    headers_b, streams_b = read_trace(folder / f"{names[1]}.trace")
+def compare_run(run, traces, names, expectations, limit):
+    headers_a, streams_a = read_trace(traces[0])
+    headers_b, streams_b = read_trace(traces[1])
     if headers_a != headers_b:
         raise CompareError("the two traces have different headers")
     differences = Differences(run, names, limit)
@@ -260,8 +334,27 @@ def compare_run(run, folder, names, expectations, limit):
     return differences, reads, expected_cycles, len(streams_a["c"]), len(streams_a["r"])
 
 
+def report_expected(label, folder, suffix, expectations, reads, expected_cycles):
+    for expected in expectations:
+        cycles = expected_cycles[expected.address]
+        read_cycles = reads[expected.address]
+        if not read_cycles:
+            print(f"EXPECTED {label}: {expected.name}: no read of 0x{expected.address:02x} in this run")
+            continue
+        spans = ranges(cycles)
+        shown = ", ".join(spans[:RANGES_SHOWN]) + (f" and {len(spans) - RANGES_SHOWN} more" if len(spans) >
+                                                   RANGES_SHOWN else "")
+        print(f"EXPECTED {label}: {expected.name}: {len(read_cycles)} reads of 0x{expected.address:02x}, "
+              f"reg_rdata differs as expected in {len(cycles)} clk_reg cycles ({shown or 'none'})")
+        (folder / f"expected_{expected.name}{suffix}.txt").write_text(
+            f"reads acknowledged at clk_reg cycles {' '.join(map(str, read_cycles))}\n"
+            f"reg_rdata differs in clk_reg cycles {' '.join(spans)}\n")
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, epilog="Where the bench drives the two revisions apart, "
+                                     "because it reacts to a read that may differ, the inputs of each are replayed "
+                                     "into both and the revisions are compared on each set.")
     parser.add_argument("--simulator", required=True, help="the four-state simulator's command")
     parser.add_argument("--bench", required=True, help="design file whose bench and runs are played")
     parser.add_argument("--a", required=True, help="NAME=DESIGN.json of the revision under test")
@@ -269,7 +362,9 @@ def main():
     parser.add_argument("--replace-a", type=replacement, action="append", default=[], metavar="OLD=NEW[,NEW]",
                         help="put other files in place of one of the first revision's")
     parser.add_argument("--expect-read", type=Expectation, action="append", default=[],
-                        metavar="ADDRESS,NAME,MASK,A,B", help="a read whose data may differ under MASK")
+                        metavar="ADDRESS,NAME,MASK,A,B",
+                        help="reads of ADDRESS may differ in the bits of MASK alone, where those bits read A in "
+                             "the first revision and B in the second (* for any value)")
     parser.add_argument("--only", action="append", default=[], help="play only the runs with these plusargs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--shown", type=int, default=10, help="differences shown per run")
@@ -283,14 +378,21 @@ def main():
         unknown = set(args.only) - set(bench["plusargs"])
         if unknown or not runs:
             raise CompareError(f"no such run in {args.bench}: {', '.join(sorted(unknown)) or 'none selected'}")
+        if len({revision.name for revision in revisions}) != 2:
+            raise CompareError("the two revisions need names of their own")
+        addresses = [expected.address for expected in args.expect_read]
+        if len(set(addresses)) != len(addresses):
+            raise CompareError("at most one --expect-read per address")
     except (OSError, ValueError, KeyError, CompareError) as error:
         print(f"FAIL cycle compare: {error}")
         sys.exit(1)
     names = [revision.name for revision in revisions]
-    bench_files = [TRACE_MODULE] + MODELS
+    bench_files = [TRACE_MODULE, INPUT_MODULE] + MODELS
     tail_files = [Path(path) for path in bench["files"]]
 
     failed = []
+    replayed = 0
+    bench_passes = dict.fromkeys(names, 0)
     started = time.monotonic()
     for plusargs in runs:
         run = run_name(plusargs)
@@ -300,49 +402,74 @@ def main():
         try:
             verdicts = []
             for revision in revisions:
-                verdicts.append(simulate(args.simulator, bench["top"], bench_files + revision.files + tail_files,
-                                         plusargs, folder / f"{revision.name}.trace", folder / f"{revision.name}.log",
-                                         args.timeout))
-            differences, reads, expected_cycles, core_cycles, reg_cycles = compare_run(
-                run, folder, names, args.expect_read, args.shown)
+                verdicts.append(play_bench(args.simulator, bench["top"], bench_files + revision.files + tail_files,
+                                           plusargs, folder, revision.name, args.timeout))
+                bench_passes[revision.name] += verdicts[-1] == "BENCH PASS"
+
+            # The bench reacts to what it reads, so a difference that is allowed can still change
+            # what it drives next. Then the two revisions are compared on the inputs of each in
+            # turn, replayed, after the replay into the revision that made them has repeated its
+            # bench run exactly.
+            apart = input_difference(folder / f"{names[0]}.inputs", folder / f"{names[1]}.inputs")
+            if apart is None:
+                sides = [("", [folder / f"{name}.trace" for name in names])]
+            else:
+                replayed += 1
+                print(f"APART {run}: the bench drove {names[0]} and {names[1]} apart at {apart_text(names, apart)}; "
+                      f"the inputs of each are replayed into both")
+                sides = []
+                for source in names:
+                    record = folder / f"{source}.inputs"
+                    for revision in revisions:
+                        target = f"{revision.name}_on_{source}"
+                        replay(args.simulator, bench_files + revision.files + [REPLAY_MODULE], record, folder, target,
+                               args.timeout)
+                        moved = input_difference(record, folder / f"{target}.inputs")
+                        if moved:
+                            raise CompareError(f"the replay into {revision.name} did not repeat the inputs of {source} "
+                                               f"at {apart_text([source, target], moved)}")
+                        (folder / f"{target}.inputs").unlink()
+                    parted = first_parting(folder / f"{source}.trace", folder / f"{source}_on_{source}.trace")
+                    if parted:
+                        raise CompareError(f"the replay of its own inputs into {source} does not repeat the trace "
+                                           f"of its bench run from line {parted}")
+                    sides.append((f" on {source} inputs", [folder / f"{name}_on_{source}.trace" for name in names]))
+            results = [(where, *compare_run(f"{run}{where}", traces, names, args.expect_read, args.shown))
+                       for where, traces in sides]
         except (OSError, ValueError, CompareError) as error:
             print(f"FAIL {run}: {error}")
             failed.append(run)
             continue
 
         seconds = time.monotonic() - run_started
-        for line in differences.shown:
-            print(line)
-        for expected in args.expect_read:
-            cycles = expected_cycles[expected.address]
-            read_cycles = reads[expected.address]
-            if not read_cycles:
-                print(f"EXPECTED {run}: {expected.name}: no read of 0x{expected.address:02x} in this run")
-                continue
-            spans = ranges(cycles)
-            shown = ", ".join(spans[:RANGES_SHOWN]) + (f" and {len(spans) - RANGES_SHOWN} more" if len(spans) >
-                                                       RANGES_SHOWN else "")
-            print(f"EXPECTED {run}: {expected.name}: {len(read_cycles)} reads of 0x{expected.address:02x}, "
-                  f"reg_rdata differs as expected in {len(cycles)} clk_reg cycles ({shown or 'none'})")
-            (folder / f"expected_{expected.name}.txt").write_text(
-                f"reads acknowledged at clk_reg cycles {' '.join(map(str, read_cycles))}\n"
-                f"reg_rdata differs in clk_reg cycles {' '.join(spans)}\n")
+        parts = []
+        for where, differences, reads, expected_cycles, core_cycles, reg_cycles in results:
+            for line in differences.shown:
+                print(line)
+            report_expected(f"{run}{where}", folder, where.replace(" ", "_"), args.expect_read, reads,
+                            expected_cycles)
+            lead = f"{where.strip()}, " if where else ""
+            if differences.count:
+                firsts = ", ".join(f"{port} at {clock} cycle {cycle}"
+                                   for port, (clock, cycle) in differences.first.items())
+                parts.append(f"{lead}{differences.count} differences over {core_cycles} clk and {reg_cycles} "
+                             f"clk_reg cycles; first {firsts}")
+            else:
+                but = " but for the expected reads" if any(expected_cycles.values()) else ""
+                parts.append(f"{lead}{core_cycles} clk and {reg_cycles} clk_reg cycles alike{but}")
 
         bench_text = ", ".join(f"{name} {verdict}" for name, verdict in zip(names, verdicts))
-        if differences.count:
-            firsts = ", ".join(f"{port} at {clock} cycle {cycle}" for port, (clock, cycle) in differences.first.items())
-            print(f"FAIL {run}: {differences.count} differences over {core_cycles} clk and {reg_cycles} clk_reg "
-                  f"cycles; first {firsts}; {bench_text}; {seconds:.1f} s")
+        alike = not any(result[1].count for result in results)
+        print(f"{'PASS' if alike else 'FAIL'} {run}: {'; '.join(parts)}; {bench_text}; {seconds:.1f} s")
+        if not alike:
             failed.append(run)
-        else:
-            but = " but for the expected reads" if any(expected_cycles.values()) else ""
-            print(f"PASS {run}: {core_cycles} clk and {reg_cycles} clk_reg cycles alike{but}; {bench_text}; "
-                  f"{seconds:.1f} s")
         sys.stdout.flush()
 
     verdict = "FAIL" if failed else "PASS"
+    on_replay = f", {replayed} driven apart by the bench and replayed" if replayed else ""
+    passes = " and ".join(f"{bench_passes[name]} of {len(runs)} {name} runs" for name in names)
     print(f"{verdict} cycle compare: {names[0]} against {names[1]}, {len(runs) - len(failed)} of {len(runs)} runs "
-          f"alike, {time.monotonic() - started:.0f} s")
+          f"alike{on_replay}; BENCH PASS in {passes}; {time.monotonic() - started:.0f} s")
     sys.exit(1 if failed else 0)
 
 
