@@ -16,6 +16,10 @@ REPEATERS = {
     re.compile(r"^assign$"): ("A", "X", False),
 }
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+# A plain flop with a mux2 in front of its D input, the scan data on A1, counts as a scan flop
+# (the metal revision's spare flop).
+SCAN_MUX = re.compile(r"__mux2_\d+$")
+PLAIN_FLOP = re.compile(r"__dfxtp_\d+$")
 
 
 class Netlist:
@@ -61,6 +65,17 @@ class Netlist:
         if not self.cells:
             raise ValueError(f"no cell in module {top}")
 
+    def scan_flop_count(self):
+        """Scan flops, and plain flops behind a scan mux whose select is a scan enable net."""
+        enables = {pins.get("SCE") for master, pins in self.cells.values() if SCAN_FLOP.search(master)}
+        count = sum(1 for master, _ in self.cells.values() if SCAN_FLOP.search(master))
+        for master, pins in self.cells.values():
+            if SCAN_MUX.search(master) and pins.get("S") in enables:
+                others = [(c, p) for c, p in self.loads.get(pins.get("X"), []) if self.cells[c][1] is not pins]
+                if len(others) == 1 and others[0][1] == "D" and PLAIN_FLOP.search(self.cells[others[0][0]][0]):
+                    count += 1
+        return count
+
     def repeater(self, name):
         master = self.cells[name][0]
         for pattern, pins in REPEATERS.items():
@@ -76,6 +91,13 @@ class Netlist:
             if pin == "SCD" and SCAN_FLOP.search(master):
                 found.append(("flop", cell, inverted))
                 continue
+            if pin == "A1" and SCAN_MUX.search(master):
+                output = self.cells[cell][1].get("X")
+                others = [(c, p) for c, p in self.loads.get(output, []) if c != cell]
+                fronted = [c for c, p in others if p == "D" and PLAIN_FLOP.search(self.cells[c][0])]
+                if len(fronted) == 1 and len(others) == 1:
+                    found.append(("flop", fronted[0], inverted))
+                    continue
             repeater = self.repeater(cell)
             if repeater and pin == repeater[0] and depth < 20:
                 output = self.cells[cell][1].get(repeater[1])
@@ -144,7 +166,7 @@ def main():
         netlist = Netlist(args.netlist, "romansh_vse")
     except (OSError, ValueError) as error:
         sys.exit(f"error: {error}")
-    limit = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.search(master))
+    limit = netlist.scan_flop_count()
 
     if args.cut is not None:
         chain, _, fault = trace(netlist, f"scan_in[{args.cut}]", f"scan_out[{args.cut}]", limit)

@@ -27,7 +27,7 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL scan shift: {error}")
         sys.exit(1)
-    scan_flops = sum(1 for master, _ in netlist.cells.values() if scan_chains.SCAN_FLOP.search(master))
+    scan_flops = netlist.scan_flop_count()
     faults = []
     chains = []
     for index in range(args.chains):
