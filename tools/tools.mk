@@ -23,3 +23,7 @@ EQ := python3 tools/eqcheck.py --threads $(EQ_THREADS) --wall 3600
 
 # Files that the equivalence stage depends on
 EQ_DEPS := tools/eqcheck.py tools/tools.mk
+
+# Detailed-route words of the metal patch stage: the router's own antenna cure adds cells,
+# which a metal-only change must not, so it is left out and the stage checks antennas itself.
+METAL_ROUTE_ARGS := -skip_antennas
