@@ -334,7 +334,8 @@ $(FLOW_METAL)/1_metal.odb: $(STAMPS)/flow_metal
 	touch $(FLOW_METAL)/shut_pins.txt
 	for try in 1 2 3 4; do \
 	  $(METAL_PLAN) 2>&1 | tee $(FLOW_METAL)/plan_$$try.log; \
-	  if BUILD=$(FLOW_METAL) START_DEF=$(METAL_START).def THREADS=$(PNR_THREADS) $(PNR) flow/metal.tcl \
+	  if BUILD=$(FLOW_METAL) START_DEF=$(METAL_START).def THREADS=$(PNR_THREADS) METAL_ROUTE_ARGS="$(METAL_ROUTE_ARGS)" \
+	    $(PNR) flow/metal.tcl \
 	    > $(FLOW_METAL)/1_metal_$$try.log 2>&1; then break; fi; \
 	  tail -5 $(FLOW_METAL)/1_metal_$$try.log; \
 	  test -s $(FLOW_METAL)/shut_pin.txt -a $$try -lt 4 || { echo "flow/metal.tcl failed, see $(FLOW_METAL)/1_metal_$$try.log"; exit 1; }; \
@@ -671,10 +672,17 @@ views_metal: views_lp
 	$(MAKE) views $(METAL_ARGS) VIEW_REFERENCE=build/views/low_power/$(TOP).lef
 
 # The README's picture: the final revision's layout, scaled
-picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png
+picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png $(FLOW_METAL)/metal.png
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
 	convert $(FLOW_ECO)/patch.png -resize 1400x -colors 256 doc/eco_patch.png
 	convert $(FLOW_LP)/spares.png -resize 1600x -colors 256 doc/low_power_spares.png
+	convert $(FLOW_METAL)/metal.png -resize 1600x -colors 256 doc/metal_patch.png
+
+# The metal revision's used spare cells and routed nets
+$(FLOW_METAL)/metal.png: $(FLOW_METAL)/1_metal.odb flow/metal_picture.tcl
+	BUILD=$(FLOW_METAL) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/metal_picture.tcl \
+	  < /dev/null 2>&1 | tee $(FLOW_METAL)/metal_picture.log
+	@test -f $@ || { echo "flow/metal_picture.tcl wrote no picture"; exit 1; }
 
 # The low-power revision's band with its spare sets highlighted
 $(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
@@ -684,20 +692,23 @@ $(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
 
 # Every revision, one whole sign-off run at a time. The own checks, the cycle comparisons and
 # the views follow whatever the command's verdict, so that every miss shows.
-signoff: layout layout_final layout_eco layout_lp
+signoff: layout layout_final layout_eco layout_lp layout_metal
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(FINAL_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_LP) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(SIGNOFF_METAL) -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
 	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) -k own_checks_lp || status=1; \
-	  $(MAKE) -k compare_lp compare_eco_final || status=1; \
+	  $(MAKE) -k own_checks_metal || status=1; \
+	  $(MAKE) -k compare_lp compare_eco_final compare_metal || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views_final || status=1; \
 	  $(MAKE) views_eco || status=1; \
 	  $(MAKE) views_lp || status=1; \
+	  $(MAKE) views_metal || status=1; \
 	  exit $$status
 
 # Cycle-by-cycle comparison of two revisions' output ports over every run of a bench. The ECO

@@ -85,7 +85,8 @@ foreach name $changed {
 }
 # Ways into the spare pins
 # Nets whose met1 crosses a used spare pin are routed again too, since fixed metal over a pin
-# can leave the router no way in. Nets that reach the held masks stay as they are.
+# can leave the router no way in. Clock nets and nets that reach the held masks stay as they
+# are.
 set access_file $build_dir/spare_access.txt
 if {![file exists $access_file]} {
   error "the spare access report $access_file is missing"
@@ -107,6 +108,10 @@ foreach line [split [read $file] \n] {
   }
   if {$layers ne "-"} {
     puts "metal: net $net crosses the spare pin $pin and is held, since it reaches $layers"
+    continue
+  }
+  if {[[$block findNet $net] getSigType] eq "CLOCK"} {
+    puts "metal: net $net crosses the spare pin $pin and is held, since it is a clock"
     continue
   }
   puts "metal: net $net crosses the spare pin $pin and is routed anew"
@@ -176,7 +181,11 @@ global_route -allow_congestion -congestion_report_file $reports/metal_congestion
 # passes over that cell in the next try.
 set_thread_count $route_threads
 file delete -force $build_dir/shut_pin.txt
-if {[catch {detailed_route -skip_antennas -output_drc $reports/metal_route.rpt -verbose 1} message]} {
+set route_args {}
+if {[info exists ::env(METAL_ROUTE_ARGS)]} {
+  set route_args $::env(METAL_ROUTE_ARGS)
+}
+if {[catch {detailed_route {*}$route_args -output_drc $reports/metal_route.rpt -verbose 1} message]} {
   if {[regexp {No access point for (\S+)} $message -> pin]} {
     set file [open $build_dir/shut_pin.txt w]
     puts $file $pin
