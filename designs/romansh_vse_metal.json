@@ -70,7 +70,7 @@
       "+test=frames +case_root=tests/cases/final",
       "+test=commit +case_root=tests/cases/final",
       "+test=core_reset +case_root=tests/cases/final",
-      "+test=registers +case_root=tests/cases/final",
+      "+test=registers,out_stall +case_root=tests/cases/final",
       "+test=cases +cases=hole_runs +case_root=tests/cases/final",
       "+test=fill_limit +case_root=tests/cases/eco"
     ]
