@@ -116,10 +116,13 @@ def replay(simulator, files, source, folder, name, timeout):
 
 def input_lines(path):
     """Lines of an input record. Those of time 0 come as the values they end with, sorted by port,
-    because a replay sets its ports from unknown there and records them once more."""
+    because a replay sets its ports from unknown there and records them once more. A line that
+    repeats its port's value is left out: the bench drove the port away and back within one time
+    step, which a replay cannot repeat, and the replayed trace must still equal the bench's."""
     if not path.is_file():
         raise CompareError(f"no input record {path}")
     start = {}
+    values = {}
     last = None
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -129,10 +132,14 @@ def input_lines(path):
             last = fields[1]
             if start is not None and fields[0] == "0":
                 start[fields[1]] = fields[2]
+                values[fields[1]] = fields[2]
                 continue
             if start is not None:
                 yield from (f"0 {port} {value}" for port, value in sorted(start.items()))
                 start = None
+            if fields[1] != "end" and values.get(fields[1]) == fields[2]:
+                continue
+            values[fields[1]] = fields[2]
             yield line.rstrip("\n")
     if start:
         yield from (f"0 {port} {value}" for port, value in sorted(start.items()))
