@@ -387,9 +387,12 @@ mutants_eco: eco_src
 	signoff run $(SIGNOFF_ECO) --only coverage,mutants --out build/signoff_mutants_eco -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
-# The low-power revision's flow to placement takes the place of the base revision's.
-ci: lint lint_lp bench mutants bench_eco mutants_eco bench_lp mutants_lp block_delay block_delay_bad \
-    compare_lp compare_bad synth check_layout_lp check_layout_bad own_checks_bad_lp equiv_placed_lp early_lp
+# The low-power revision's flow to placement takes the place of the base revision's. The metal
+# revision adds its bench, mutants and cycle comparison; its patch stage needs the routed
+# low-power layout, which only make signoff builds.
+ci: lint lint_lp lint_metal bench mutants bench_eco mutants_eco bench_lp mutants_lp bench_metal mutants_metal \
+    block_delay block_delay_bad compare_lp compare_bad compare_metal compare_metal_bad synth check_layout_lp \
+    check_layout_bad own_checks_bad_lp equiv_placed_lp early_lp
 
 check_layout_lp: placed_lp
 	$(MAKE) check_layout $(LP_LAYOUT)

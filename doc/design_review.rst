@@ -19,7 +19,13 @@ revisions side by side on 49 million cycles of random traffic, stalls, core rese
 accesses and shift phases of its own (no mismatch at the ports), compared the block delay
 with a shift register in simulation and in an unbounded proof at a width of 2 bits, and
 timed the new gates' enables on the synthesized netlist before layout. It found no fault of
-the RTL.
+the RTL. Rows M1 to M10 come from a review of the metal revision after its first
+layout, by one reviewer with the requirements, the specification's metal section, the
+interface rows of bit 7, the RTL patch, the patch plan and the layout's reports. The reviewer
+ran sign-off's frozen, antenna, equivalence, slack and electrical checks on that layout, the
+clock latency script, and a four-state gate-level test of the routed netlist with a set and
+a clear at one edge, a stall through a core reset and port resets around a stall. It found
+no fault of the function, and three of the plan's statements untrue of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +321,79 @@ the RTL.
      - Not changed: the units are release 1.0's, and no bench drives ``scan_en`` on the
        RTL. A bench that does must mask them.
      - None.
+   * - M1
+     - The plan said every other net is held and the clock tree is unchanged but for one
+       sink. In the first layout a gated clock leaf whose met1 crossed a used spare pin was
+       routed again, and its sinks arrived 16 ps later at ss.
+     - plan fault
+     - The patch stage now holds clock nets like nets on the held masks; the router still
+       reached every used pin. The plan says so.
+     - The stage log lists each crossing net and why it is held; clock latency check on the
+       metal revision (run metal-signoff).
+   * - M2
+     - The plan gave no insertion figure for the metal layout, and the clock latency and
+       four-state reset checks had not been run on it.
+     - plan fault
+     - ``make own_checks_metal`` runs every own check; the plan and the record give the
+       figures.
+     - Own checks of run metal-signoff.
+   * - M3
+     - A hand-run check resynthesized ``build/synth_metal`` from the base RTL, so an
+       equivalence check against it failed; an earlier partial sign-off had run on an older
+       layout.
+     - risk
+     - The own checks run only through ``make own_checks_metal``, which passes the
+       revision's RTL, and the whole sign-off ran on the final layout after
+       ``make synth_metal``.
+     - Sign-off's equivalence check (run metal-signoff).
+   * - M4
+     - The plan said no hop of a repeater run exceeds 300 um. That bound is a cost in the
+       planning script, and the read-back run's last hop is about 320 um, onto the mux2_1's
+       A0 input.
+     - wording
+     - The plan calls the bound a cost and names that hop.
+     - Sign-off's antenna and electrical checks (run metal-signoff).
+   * - M5
+     - The plan said 25 cells in 11 sets and gave a wrong set range, the sign-off file said
+       26 cells, and the stage and sign-off counted routed nets differently.
+     - wording
+     - Corrected to 25 cells in 13 sets, with each set's cells; the record gives the
+       stage's and sign-off's counts of routed nets and why they differ.
+     - ``runs/metal_eco.rst``.
+   * - M6
+     - The timing table's hold figure at ff for ``status[7]`` is the shift path into the
+       flop, not the functional loop, and the block's hold came from the flow's timer, not
+       sign-off's.
+     - wording
+     - The table names the path of each figure and the tool, and the block figures come
+       from sign-off.
+     - Reports of the patch stage and sign-off's slack check (run metal-signoff).
+   * - M7
+     - The ``Resets`` table did not mention ``OUT_STALL``.
+     - wording
+     - The core reset and port reset rows name it.
+     - ``+test=out_stall`` (core reset in mid-stall, port resets).
+   * - M8
+     - ``reg_rdata`` keeps the last read's data through later write acknowledges, so after
+       an ``ID`` read the port differs from the low-power revision until the next read,
+       not only in the read's own cycles.
+     - note
+     - The plan's equality statement names it, and the cycle comparison's allowance covers
+       every cycle that carries such a read's data.
+     - ``make compare_metal``.
+   * - M9
+     - The planning script and the shift check number the scan chains differently, so the
+       chain that takes the new flop has two numbers.
+     - note
+     - The documents use the shift check's numbering: chain 7 grows from 1,397 to 1,398.
+     - ``make scan_shift`` on the metal revision.
+   * - M10
+     - Checked: in the low-power RTL an ``ID`` read gives bit 0 as 0 and a ``STATUS`` read
+       gives bit 7 as 0, so the OR deltas hold; the next-state logic lets a set win over a
+       clear; the unused mux input stays on its tie.
+     - note
+     - None needed.
+     - Sign-off's equivalence and RTL checks (run metal-signoff).
 
 The table names the test or run that covers each case. Their results are kept in the run
 records.

@@ -588,7 +588,8 @@ again.
        at the output and not yet taken is withdrawn. The output frame in progress is not
        finished. After the reset the first pixel of each stream is column 0 of row 0 of a
        new frame, and the block runs with the reset settings until a commit reaches a
-       frame start. ``STATUS``, the counters and ``COMMIT`` read 0.
+       frame start. ``STATUS`` (with ``OUT_STALL`` in the metal revision), the counters and
+       ``COMMIT`` read 0.
    * - Core reset while an access is in progress that the core has not yet performed.
      - The access waits until the core is out of reset and is then performed once on the
        reset register file. ``reg_ack`` follows. A read returns the value after the reset,
@@ -605,7 +606,8 @@ again.
        ``clk_reg`` cycles. If the request reaches the core while it is still in reset, it
        waits there.
    * - Port reset in mid-traffic.
-     - No effect on the streams or the registers.
+     - No effect on the streams or the registers, ``OUT_STALL`` of the metal revision
+       included.
    * - Port reset while an access is in progress.
      - ``reg_ack`` stays 0, the port takes no request while in reset, and no ``reg_ack``
        is given for the interrupted access. If the port sampled

@@ -1265,3 +1265,125 @@ They are fixed and marked don't-touch, so repair and hold fixing keep them.
 The area limit cuts the sets down. The revision's netlist is at 47.7% after scan, and 24
 sets of 71.3 um2 bring it to 47.95% of the 48% limit, so each set holds one flop where the
 1.1 patch's proportion would give it two, and no a32o.
+
+Metal revision
+==============
+
+The metal revision is the low-power revision with one more status bit and revision 0x03,
+made on the routed low-power layout with its spare cells and metal alone, so that the chip
+can take it as a metal-only respin. ``STATUS`` bit 7 (``OUT_STALL``) is set at every
+``clk`` edge with ``out_valid`` high and ``out_ready`` low and follows the rules of bits 6
+to 0 (*Romansh-VSE interface*, "Register map" and "Status and counters"). The RTL change is
+a patch of the low-power sources: the status register gets an eighth bit whose event is
+``out_valid & ~out_ready``, and the revision byte becomes 0x03. Nothing else changes. With
+``OUT_STALL`` never set, every port in every ``clk`` and ``clk_reg`` cycle equals the
+low-power revision's, apart from ``ID`` reads and the read data that such a read leaves on
+``reg_rdata`` until the next read.
+
+Patch logic
+-----------
+
+Synthesis of the patched RTL changes the next state of two registers and adds one:
+``rdata_hold[0]`` and ``rdata_hold[7]`` of the read data hold, and ``status[7]``. We write
+the patch by hand in the spare sets' cell kinds, as small deltas on the routed logic:
+
+- ``rdata_hold[0]`` takes ``old | (read & id_selected)``: the a22o_1 of a set with both its
+  B inputs on the old next-state net. The old logic gives 0 in bit 0 of an ``ID`` read, so
+  the read returns 0x03.
+- ``rdata_hold[7]`` takes ``old | (read & status_selected & status[7])`` in the same way,
+  with a mux2_1 for the AND. The old logic gives 0 in bit 7 of a ``STATUS`` read.
+- ``status[7]`` takes ``~core_reset & ((status[7] & ~clear) | stall)``, where ``clear`` is
+  a write of 1 to bit 7 of ``STATUS`` (nand2_1) and ``stall`` comes from the output unit's
+  own ``~(out_valid & ~out_ready)`` through an inverter. This is one a21oi_1 and one nor2_1.
+
+Every signal that the patch reads already exists in the routed netlist. The planning script
+finds it by simulation: it evaluates each signal's expression over the registers on random
+values and takes the start net with the same values in three runs of 65,536 (for example
+``u_regs._0004_`` for ``acc_addr == 0x10``). The same runs compare the patch with the
+patched netlist at each changed register. Equivalence checking of the final netlist against
+the resynthesized RTL then proves it.
+
+Placement of the patch
+----------------------
+
+``out_ready`` arrives late in the cycle (the port budget leaves about 3 ns), so the status
+register and its next-state gates must sit beside the output unit. The register file and the
+read data hold are about 1.4 mm away, near the register port. The patch therefore uses one
+spare set at the output unit for the register, and two sets near the register file for the
+read logic, with two repeater runs between them: the clear from the register file to the
+status register, and the register's output back to the read data hold.
+
+The planning script takes spare cells by query. It minimizes the squared length of each new
+connection, plus a hundred times the square of any length over 300 um, with heavier weights
+on the late path, and places each repeater run as a whole. A run of 300 um is about the
+longest that keeps the met3 antenna ratio and the 1.5 ns slew limit with buf_2 and inv_2
+repeaters. The bound is a cost, not a rule: the read-back run's last hop, from spare_3_0 to
+the mux2_1 in spare_2_1, is about 320 um (132 um along the row and 188 um across), and the
+antenna and slew checks pass on it. A climb between the two spare rows is about 190 um of
+met2, which broke the met2 antenna ratio (534 against 400) on the small input of a buffer
+and of the a21oi on the first runs, so the clear run's climb now ends on an inverter.
+
+The patch uses 25 spare cells in 13 sets (run metal-c):
+
+================ ====================================== =================================
+Set              Cells used                             Joins
+================ ====================================== =================================
+spare_9_0        dfxtp_1, mux2_1 (scan), a21oi_1,       ``status[7]`` and its next state,
+                 nor2_1, 2 inv_2 (stall, clear),        27 um from the output unit's
+                 buf_2 (read-back)                      stall net
+spare_2_1        nand2_1, mux2_1, a22o_1, 2 inv_2       clear, bit 7 of the read data,
+                                                        12 to 48 um from the taps
+spare_3_1        a22o_1, buf_2 (clear)                  bit 0 of the read data, 111 um
+                                                        from ``id_selected``
+spare_4_1 to     buf_2 (clear)                          the clear run, about 230 um apart
+spare_7_1
+spare_8_0        buf_2 (read-back), inv_2 (clear)       both runs
+spare_3_0 to     buf_2 or inv_2 (read-back)             the read-back run, about 230 um
+spare_7_0                                               apart
+================ ====================================== =================================
+
+Inputs that a used cell does not need (the A1 input of the bit 7 mux2_1, which gives 0
+outside a ``STATUS`` read) stay on the set's tie.
+
+Clock, scan and masks
+---------------------
+
+The spare flop joins ``clknet_leaf_151_clk_root3752``, whose buffer stands 2.7 um away and
+drives 9 registers against 14 on the fullest leaf of that tree. No leaf of a synchronizer
+is used (design review E1). The flop takes a spare mux2_1 in front of its D input with
+``scan_en`` on its select, and joins the core chain after ``u_output.out_y[5]``, 4.6 um
+away. That chain (chain 7 of the shift check) grows from 1,397 to 1,398 flops, and the next
+flop of the chain, ``u_output.out_y[8]``, takes the new flop's output as its scan input.
+
+The patch changes the pins of 50 nets. The router routes those nets again, and the 23 other
+signal nets whose met1 crosses a used spare pin, on met1 to met3 only: 73 nets. Every other
+net is held as fixed wiring while it routes, so the router moves neither the neighbours nor
+the clock trunks. Clock nets that cross a used pin are held as well, so that no sink of the
+tree moves; on the first layout one such leaf was routed again and its sinks arrived 16 ps
+later (design review M1). The base layers, the placement and fill, and the via3, met4, via4
+and met5 masks of release 1.2 are kept, which sign-off checks with ``[frozen]``. A spare
+output that held metal shuts in is passed over, and the planning script takes the next cell
+(none on run metal-c).
+
+Timing of the new paths
+-----------------------
+
+The table gives the patch stage's own timing of the new paths, extracted at each corner
+(run metal-c). The worst new setup path runs from ``out_ready`` through the output unit, the
+stall inverter, the a21oi, the nor2 and the scan mux into the flop.
+
+========================================== ========== ========== ========== ==========
+Path                                       Setup ss   Setup ff   Hold ss    Hold ff
+========================================== ========== ========== ========== ==========
+``out_ready`` to ``status[7]``             +0.690 ns  +3.224 ns
+``hold_addr`` to ``status[7]``             +2.019 ns  +10.103 ns
+``out_y[5]`` to ``status[7]`` (shift)                            +1.122 ns  +0.313 ns
+``hold_addr`` to ``rdata_hold[0]``         +4.651 ns  +10.809 ns
+``hold_addr`` to ``rdata_hold[7]``         +5.376 ns  +11.025 ns
+``rdata_hold[0]`` to itself (hold)                               +2.329 ns  +0.666 ns
+``rdata_hold[7]`` to itself (hold)                               +2.026 ns  +0.572 ns
+``status[7]`` to ``out_y[8]`` (shift)                            +0.914 ns  +0.245 ns
+========================================== ========== ========== ========== ==========
+
+Hold into ``status[7]`` is reported for the shift path, which is the shorter of its two
+paths; the functional loop through the a21oi, the nor2 and the mux has more delay.

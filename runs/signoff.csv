@@ -64,3 +64,20 @@ romansh_vse_low_power,setup_slack_ns,0.657471
 romansh_vse_low_power,synth_cells,22113
 romansh_vse_low_power,timed_endpoints,46952
 romansh_vse_low_power,wire_length_um,2.07499e+06
+romansh_vse_metal,bench_cycles,21193
+romansh_vse_metal,bench_out_pixels_per_cycle,1
+romansh_vse_metal,cell_area_um2,447589
+romansh_vse_metal,core_area_um2,3.41814e+06
+romansh_vse_metal,die_area_um2,3.50327e+06
+romansh_vse_metal,die_aspect,2.15273
+romansh_vse_metal,excepted_endpoints,790
+romansh_vse_metal,exceptions,8
+romansh_vse_metal,hold_slack_ns,0.074959
+romansh_vse_metal,logic_power_mw,32.7383
+romansh_vse_metal,max_delays_ns,13.333
+romansh_vse_metal,period_ns,13.333
+romansh_vse_metal,power_mw,80.9356
+romansh_vse_metal,setup_slack_ns,0.633415
+romansh_vse_metal,synth_cells,22117
+romansh_vse_metal,timed_endpoints,46954
+romansh_vse_metal,wire_length_um,2.08144e+06

@@ -33,9 +33,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch joins 26 spare cells to the start's nets, which changes the pins of about 50 nets;
-# the nets whose met1 crosses a used spare pin are routed again with them. The stage routes 75
-# nets on run metal-a, and the bound leaves room for a plan that takes other spare sets.
+# The patch joins 25 spare cells to the start's nets, which changes the pins of 50 nets, and the
+# 23 signal nets whose met1 crosses a used spare pin are routed again with them: 73 nets on run
+# metal-c. The bound leaves room for a plan that takes other spare sets.
 [[goal]]
 figure = "nets_rerouted"
 max = 120
