@@ -706,6 +706,7 @@ signoff: layout layout_final layout_eco layout_lp layout_metal
 	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) -k own_checks_lp || status=1; \
 	  $(MAKE) -k own_checks_metal || status=1; \
+	  $(MAKE) gds_base_layers_bad || status=1; \
 	  $(MAKE) -k compare_lp compare_eco_final compare_metal || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views_final || status=1; \
@@ -794,7 +795,8 @@ compare_metal_bad: metal_src
 	@echo "cycle_compare fails on STATUS bit 7 leaking into bit 6 and on bit 7 set in the wrong revision, as it should"
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(EQ_DIR) build/eq_lp \
-	  $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) $(FLOW_LP) build/compare build/signoff_bench_lp build/signoff_early_lp \
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(SYNTH_METAL_DIR) $(EQ_DIR) \
+	  build/eq_lp $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) $(FLOW_LP) $(FLOW_METAL) build/metal build/compare \
+	  build/signoff_bench_lp build/signoff_early_lp build/signoff_bench_metal build/signoff_mutants_metal \
 	  build/eco $(OWN) build/views build/cases.log build/signoff_bench_eco \
 	  build/signoff_bench build/signoff_bench_final build/signoff_early
