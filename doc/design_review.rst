@@ -357,8 +357,8 @@ no fault of the function, and three of the plan's statements untrue of the layou
      - The plan said 25 cells in 11 sets and gave a wrong set range, the sign-off file said
        26 cells, and the stage and sign-off counted routed nets differently.
      - wording
-     - Corrected to 25 cells in 13 sets, with each set's cells; the record gives the
-       stage's and sign-off's counts of routed nets and why they differ.
+     - Corrected to 25 cells in 13 sets, with each set's cells. On the final layout the
+       stage and sign-off both count 73 routed nets.
      - ``runs/metal_eco.rst``.
    * - M6
      - The timing table's hold figure at ff for ``status[7]`` is the shift path into the

@@ -4,8 +4,10 @@ Romansh-VSE integration notes
 
 Romansh-VSE is delivered as one hard block, ``romansh_vse``, in revisions that share one
 outline: the base revision, which flags holes, the final revision, which also fills runs of
-up to 32 holes, and (release 1.1) the ECO revision, the final revision with a programmable
-fill limit, patched on its routed layout. Every pin and SRAM macro has the same coordinates in both,
+up to 32 holes, (release 1.1) the ECO revision, the final revision with a programmable
+fill limit, patched on its routed layout, (release 1.2) the low-power revision, and (release
+1.3) the metal revision, the low-power revision with an output stall bit, made with metal
+alone. Every pin and SRAM macro has the same coordinates in all of them,
 so the chip floorplan does not change between them. The function and the floorplan are
 given in *Romansh-VSE specification*, and the ports, registers and every outcome at them in
 *Romansh-VSE interface*. The figures below come from the whole sign-off runs of route-a4 of the
@@ -373,6 +375,38 @@ those of the tie cells (lower-left corner, um):
      - 2,679.50, 546.72
 
 
+Metal revision
+==============
+
+The metal revision (release 1.3) is the low-power revision with ``STATUS`` bit 7
+(``OUT_STALL``) and revision 0x03 in ``ID`` (0x56534003), made on the low-power layout with
+25 of its spare cells and new wiring on met1 to met3. Every cell, the fill and every layer
+below mcon are those of release 1.2, and so are the via3, met4, via4 and met5 shapes, so the
+chip takes it as a metal-only respin. Apart from ``ID`` and bit 7 the ports and registers
+behave as in the low-power revision.
+
+The chip must do the following to use it.
+
+* Respin the mcon, met1, via, met2, via2 and met3 masks from ``build/flow_metal/final.gds``.
+  Every other mask of release 1.2 stays; ``make signoff`` compares the layers below mcon of
+  the two GDS files and sign-off compares via3 to met5 and the placement with the low-power
+  layout.
+* Take the netlist, SPEF, Liberty models and SDC from ``build/views/metal``. The abstract
+  LEF has the low-power revision's size, pins and obstructions, and the pin order is the
+  same.
+* Expect ``ID`` to read 0x56534003, and ``STATUS`` bit 7 to be set by any stall of the
+  output while a pixel is offered (*Romansh-VSE interface*, "Register map"). Software that
+  compares ``STATUS`` with a value must allow for it.
+* Follow the scan chain from ``scan_in[7]`` to ``scan_out[7]``, which grows from 1,397 to
+  1,398 flops: the new register sits between ``u_output.out_y[5]`` and
+  ``u_output.out_y[8]``. The other chains are unchanged.
+
+Insertion delay (3.413 ns at ss, 1.249 ns at ff), port timing and power (80.9 mW) stay within
+a few picoseconds and hundredths of a milliwatt of the low-power revision's (run
+metal-signoff). Of the 24 spare sets, 11 are still whole: columns 0 and 1 of both rows, 2 of
+row 0, 8 and 9 of row 1, and 10 and 11 of both rows. The other 13 have lost between one and
+seven cells; ``runs/metal_eco.rst`` lists what each lost.
+
 What differs between the revisions
 ==================================
 
@@ -389,9 +423,10 @@ each revision.
 Hand-off views
 ==============
 
-``make views`` (and ``make views_final``, ``make views_eco`` and ``make views_lp``) builds
-each revision's views from its routed layout into ``build/views/base``, ``build/views/final``,
-``build/views/eco`` and ``build/views/low_power``; ``make signoff`` builds all four.
+``make views`` (and ``make views_final``, ``make views_eco``, ``make views_lp`` and
+``make views_metal``) builds each revision's views from its routed layout into
+``build/views/base``, ``build/views/final``, ``build/views/eco``, ``build/views/low_power``
+and ``build/views/metal``; ``make signoff`` builds all five.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +453,7 @@ each revision's views from its routed layout into ``build/views/base``, ``build/
    * - ``build/flow/final.gds``
      - The merged layout with the SRAM macros (``build/flow_final`` for the final revision,
        ``build/flow_eco`` for the ECO revision, ``build/flow_lp`` for the low-power
-       revision).
+       revision, ``build/flow_metal`` for the metal revision).
 
 A script of the project compares the two revisions' layouts (every pin's name, layer,
 coordinates and side, every SRAM's name, place and orientation, the die and the core) and

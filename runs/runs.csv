@@ -20,3 +20,13 @@ lp-a,f6c64a0,low-power revision routed with sparse gates split by reach alone; s
 lp-b,f6c64a0,low-power revision routed with sparse gate copies of up to 64 registers; slack electrical clocks power,0.657,0,0.075,none short,0,447589,"80.92 mW, logic 32.72 mW; insertion 3.410 ns at ss"
 lp-signoff,6216d1c,whole sign-off of the low-power revision with --record,0.657,0,0.075,none short,0,447589,"SIGNOFF PASS (29 items), power goals met; layout equal to lp-b's; own checks and views pass; 48.0 % after scan with 264 spare cells"
 release-1.2,438a00f,make signoff from a clean checkout and --release on the low-power configuration,0.657,0,0.075,none short,0,447589,"base, final, ECO and low-power SIGNOFF PASS (30, 30, 31, 30 items), own checks, cycle comparisons and views pass, --release SIGNOFF PASS on the low-power revision; 68 min 47 s; layouts equal to route-a4, route-a4-final, eco-fill and lp-signoff; 80.9 mW, logic 32.7 mW"
+metal-t1,fc941f9,metal patch stage trial: plan with every cell nearest its logic,,,,,,,"scripts uncommitted; detailed route stopped: no way into the output of spare_3_1_1_mux2_1, shut in by held met1"
+metal-t2,fc941f9,metal patch stage trial: global route with one track of overflow allowed,,,,1 track,,,"scripts uncommitted; routed, but the router's antenna cure added 4 cells (antload*); the cure is left out since"
+metal-t3,fc941f9,metal patch stage trial: spare pins crossed by nets on held masks passed over,-11.088,,0.089,,0,,"scripts uncommitted; patch spread over 1.5 mm; 40 electrical and 4 antenna violations"
+metal-t4,fc941f9,metal patch stage trial: status register beside the register file,-7.037,,0.088,,0,,"scripts uncommitted; out_ready path across the die; 16 electrical and 2 antenna violations"
+metal-t5,fc941f9,metal patch stage trial: status register beside the output unit with two repeaters a run,0.561,,0.088,,0,,"scripts uncommitted; 25 slew and load and 5 antenna violations on hops up to 560 um"
+metal-a,67e5398,metal patch stage with hops of about 300 um as a cost; signoff frozen antenna slack electrical routing equiv,0.642,,0.075,,0,,"sign-off figures; no electrical violation; antenna fails on metal_clear_repeat_6 at spare_9_0_3_a21oi_1/A2 (534 against 400 on met2)"
+metal-t6,67e5398,metal patch stage trial: the clear run's last buffer in the output unit's row,0.555,,0.090,,0,,"stage figures; 2 antenna violations: the climb onto a buf_2 input and a 451 um hop"
+metal-b,67e5398,metal patch stage with the clear run ending on inverters,0.562,,0.090,,0,,"stage figures; no violation; a gated clock leaf crossing a used pin routed again (+16 ps at its sinks)"
+metal-c,6169f3e,metal patch stage with clock nets held,0.562,,0.088,,0,447589,"stage figures; 25 spare cells in 13 sets, 73 nets routed on met1 to met3, no router, slew, load or antenna violation"
+metal-signoff,4b52eb0,whole sign-off of the metal revision with --record,0.633,0,0.075,none short,0,447589,"SIGNOFF PASS (30 items); 0 cells added, removed, moved, resized; 73 nets rerouted; via3 to met5 and base layers kept; 80.94 mW, logic 32.74 mW; own checks pass, insertion 3.413 ns at ss"
