@@ -1387,3 +1387,9 @@ Path                                       Setup ss   Setup ff   Hold ss    Hold
 
 Hold into ``status[7]`` is reported for the shift path, which is the shorter of its two
 paths; the functional loop through the a21oi, the nor2 and the mux has more delay.
+
+Sign-off of the whole block (run metal-signoff) gives +0.633 ns of setup slack and +0.075 ns
+of hold slack, against +0.657 ns and +0.075 ns in release 1.2. The latest register is
+clocked at 3.413 ns at ss and 1.249 ns at ff, against 3.410 ns and 1.248 ns, within the
+3.5 ns limit. No net of that register's clock path was routed again, and the 3 ps were not
+traced further.
