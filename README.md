@@ -28,8 +28,7 @@ added, removed, moved or resized, 73 nets routed again on met1 to met3, and the 
 and the via3, met4, via4 and met5 masks of release 1.2 kept. Its own checks, the comparison of
 its GDS below mcon with the low-power revision's, the cycle comparison with the low-power
 revision over every bench run and its views pass. The figures are in the table's metal
-column and the record is [runs/metal_eco.rst](runs/metal_eco.rst). The release run of 1.3 is
-RELEASE_PENDING.
+column and the record is [runs/metal_eco.rst](runs/metal_eco.rst).
 
 ![Routed nets of the metal patch](doc/metal_patch.png)
 
