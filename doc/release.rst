@@ -1,5 +1,5 @@
 ================================
-Romansh-VSE releases 1.0 to 1.2
+Romansh-VSE releases 1.0 to 1.3
 ================================
 
 Release 1.0 is commit cd83e3e of this repository; the commits after it change only the
@@ -244,3 +244,87 @@ Open items
   bench's 11 runs, but for the reads of ``ID`` and of 0x08, which differ by design.
 * The limits of release 1.0 still hold: SRAM figures on a typical-only view and the tuned
   antenna margin.
+
+Release 1.3
+===========
+
+Release 1.3 adds the metal revision: the low-power revision with ``STATUS`` bit 7
+(``OUT_STALL``) and ``ID`` 0x56534003, made on the routed low-power layout with 25 of its
+spare cells and wiring on met1 to met3 alone, so that the chip respins six masks and keeps
+every other. Releases 1.0 to 1.2 stay as they are: their RTL, patches, bench and scripts
+build the same databases as before.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - RTL
+     - ``eco/metal/rtl.patch``, applied by ``make metal_src`` to a copy of the low-power
+       sources and listed by ``designs/romansh_vse_metal.json``: an eighth status bit set by
+       ``out_valid & ~out_ready``, and revision 0x03
+   * - Testbench
+     - ``eco/metal/bench.patch`` on top of the fill-limit patch: bit 7 followed in every run,
+       and ``+test=out_stall``. ``make compare_metal`` compares every port with the low-power
+       revision in every cycle of every run, allowing ``ID`` reads and ``STATUS`` reads that
+       differ in bit 7 alone
+   * - Layout
+     - The patch stage on the routed low-power layout (``make layout_metal``):
+       ``eco/metal/patch.toml`` gives the patch in the spare cells' kinds,
+       ``scripts/metal_patch.py`` takes the cells by query, ``flow/metal.tcl`` rewires the
+       layout and routes the changed nets on met1 to met3 with every other net held, and
+       ``scripts/def_splice.py`` and ``flow/metal_finish.tcl`` make the final layout
+   * - Sign-off
+     - ``signoff/romansh_vse_metal.toml`` with the low-power revision's locked limits and power
+       goals, and a ``[frozen]`` table that keeps the base layers, the placement, the pins and
+       the via3 to met5 masks of the low-power layout, with no cell added, removed, moved or
+       resized
+   * - Own checks
+     - ``scripts/gds_base_layers.py`` compares the two revisions' GDS on every layer below
+       mcon; the scan checks follow a flop behind a scan mux
+
+Rebuilding
+----------
+
+``make signoff`` builds and signs off all five configurations (base, final, ECO, low-power and
+metal), then the own checks, the cycle comparisons and the views of each, and shows the GDS
+comparison failing on a layout with one flop moved. ``signoff run
+signoff/romansh_vse_metal.toml --release`` judges the metal revision's release bars.
+
+Status
+------
+
+The metal revision is signed off. Release 1.3 is commit 18f7de4. ``make signoff`` from a
+clean checkout of it took 83 minutes and gave SIGNOFF PASS on all five configurations (30,
+30, 31, 30 and 31 items), with no cell added, removed, moved or resized on the metal
+revision, 73 nets rerouted, the base layers and the via3 to met5 masks of release 1.2 kept,
+and both power goals met (80.9 mW, 32.7 mW of logic). Every own check, the GDS comparison
+below mcon (and its failure on a moved flop), the three cycle comparisons and every view
+check passed, and all five layouts came out byte-equal to the working build's. ``signoff run
+signoff/romansh_vse_metal.toml --release`` then gave SIGNOFF PASS (record
+``runs/release_1_3.rst``). The patch, the spare cells used and the trial runs are in
+``runs/metal_eco.rst``. ``signoff/pending`` is empty. The commits after 18f7de4 change only
+the records and the documents.
+
+Open items
+----------
+
+* The patch logic is written by hand in the spare cells' kinds (``eco/metal/patch.toml``), not
+  computed by a tool. The planning script checks it against the patched netlist on random
+  values, and sign-off's equivalence and RTL checks prove it.
+* The planning script's bound of 300 um between repeaters is a cost, not a rule; one hop is
+  about 320 um, and the antenna and slew checks pass on it.
+* 11 of the 24 spare sets are still whole, and 13 have lost one to seven cells
+  (``runs/metal_eco.rst``). 23 of the 24 spare flops are free, but the set beside the output
+  unit (spare_9_0) keeps only its a22o_1 and two nand2_1, and most buffers between the
+  register file and the output unit are taken.
+* The bench does not check bit 7 at the very edge at which a core reset takes effect, both
+  resets together during a stall, or a port reset that cuts a ``STATUS`` access short.
+* The open items of release 1.2 still hold: thin margins of insertion delay (now 3.413 ns
+  against 3.5 ns) and utilization, one flop a spare set, the four mutant survivors argued, the
+  equality from a reset only, the macro's 1 ns read-data drop untimed, and the limits of
+  release 1.0.

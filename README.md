@@ -23,7 +23,11 @@ register port north and the clock, reset and scan pins south.
 
 ## Status
 
-The metal revision is **signed off** (run metal-signoff): SIGNOFF PASS with 30 items, no cell
+The metal revision is **signed off**, and this is release 1.3 (commit 18f7de4, see
+[doc/release.rst](doc/release.rst)). `make signoff` from a clean checkout of that commit gave
+SIGNOFF PASS on all five configurations, every own check, cycle comparison and view check
+passed, and `signoff run --release` gave SIGNOFF PASS on the metal configuration (record
+`runs/release_1_3.rst`). `signoff/pending` is empty. Run metal-signoff gave SIGNOFF PASS with 30 items, no cell
 added, removed, moved or resized, 73 nets routed again on met1 to met3, and the base layers
 and the via3, met4, via4 and met5 masks of release 1.2 kept. Its own checks, the comparison of
 its GDS below mcon with the low-power revision's, the cycle comparison with the low-power
@@ -37,12 +41,11 @@ patch's 73 routed nets in yellow over the band between the register file (left) 
 output unit (right), the clear run along the upper spare row and the read-back run along the
 lower one.
 
-The low-power revision is **signed off**, and this is release 1.2 (commit 438a00f, see
-[doc/release.rst](doc/release.rst)). `make signoff` from a clean checkout of that commit gave
+Release 1.2 (commit 438a00f) signed off the low-power revision. `make signoff` from a clean checkout of that commit gave
 SIGNOFF PASS on the base, final, ECO and low-power configurations, with both power goals met
 (80.9 mW against 84 mW, 32.7 mW of logic against 34 mW), the project's own checks, the cycle
 comparisons and the views of all four passed, and `signoff run --release` gave SIGNOFF PASS
-on the low-power configuration (record `runs/release_1_2.rst`). `signoff/pending` is empty.
+on the low-power configuration (record `runs/release_1_2.rst`).
 Its figures are in the table's low-power column, from run lp-signoff, and
 [runs/power_recovery.rst](runs/power_recovery.rst) records the measures: gated SRAM banks and
 capture flops, block delays in place of two shift registers, and fewer clock gate copies.
