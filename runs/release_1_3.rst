@@ -70,3 +70,11 @@ Not run
 
 The release run does not repeat CI's checks of the bad inputs other than the GDS comparison's,
 nor the trial runs of the patch stage, whose records are in ``runs/metal_eco.rst``.
+
+CI
+--
+
+``.ci/run`` (``make ci``, with the metal revision's lint, bench, mutants and cycle comparison
+with its bad input added) passed from a clean clone with an empty ``HOME`` in 20 minutes 29
+seconds on commit b4e0b56, the last commit before the release that changes a build file, and
+in 19 minutes 35 seconds on commit cff9d08, which adds this record.

@@ -30,4 +30,4 @@ metal-t6,67e5398,metal patch stage trial: the clear run's last buffer in the out
 metal-b,67e5398,metal patch stage with the clear run ending on inverters,0.562,,0.090,,0,,"stage figures; no violation; a gated clock leaf crossing a used pin routed again (+16 ps at its sinks)"
 metal-c,6169f3e,metal patch stage with clock nets held,0.562,,0.088,,0,447589,"stage figures; 25 spare cells in 13 sets, 73 nets routed on met1 to met3, no router, slew, load or antenna violation"
 metal-signoff,4b52eb0,whole sign-off of the metal revision with --record,0.633,0,0.075,none short,0,447589,"SIGNOFF PASS (30 items); 0 cells added, removed, moved, resized; 73 nets rerouted; via3 to met5 and base layers kept; 80.94 mW, logic 32.74 mW; own checks pass, insertion 3.413 ns at ss"
-release-1.3,18f7de4,make signoff from a clean checkout and --release on the metal configuration,0.633,0,0.075,none short,0,447589,"base, final, ECO, low-power and metal SIGNOFF PASS (30, 30, 31, 30, 31 items), own checks, GDS comparison below mcon, cycle comparisons and views pass, --release SIGNOFF PASS on the metal revision; 83 min; layouts equal to route-a4, route-a4-final, eco-fill, lp-signoff and metal-c; CI 20 min 29 s on b4e0b56"
+release-1.3,18f7de4,make signoff from a clean checkout and --release on the metal configuration,0.633,0,0.075,none short,0,447589,"base, final, ECO, low-power and metal SIGNOFF PASS (30, 30, 31, 30, 31 items), own checks, GDS comparison below mcon, cycle comparisons and views pass, --release SIGNOFF PASS on the metal revision; 83 min; layouts equal to route-a4, route-a4-final, eco-fill, lp-signoff and metal-c; CI 20 min 29 s on b4e0b56 and 19 min 35 s on cff9d08"
