@@ -41,7 +41,11 @@ if {[info exists env(MAX_DISP)] && $env(MAX_DISP) ne ""} {
     set parameters [list -parameter MAX_DISP=$env(MAX_DISP)]
 }
 read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set constraints_dir constraints
+if {[info exists env(SDC_DIR)] && $env(SDC_DIR) ne ""} {
+    set constraints_dir $env(SDC_DIR)
+}
+read_sdc -read_dir /opt/signoff $constraints_dir/func.sdc
 
 # Instantiated clock gates
 set clock_gates [get_cells -hierarchical -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp*}]
