@@ -17,6 +17,10 @@ if {[info exists ::env(THREADS)]} {
 }
 
 set layout $layout_dir/final.odb
+set constraints_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set constraints_dir $::env(SDC_DIR)
+}
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # The SRAM view that the layout was built and timed with
 set sram_lib $layout_dir/sram/${sram_master}_TT_1p8V_25C.lib
@@ -177,7 +181,7 @@ switch $view {
       read_spef -corner $corner [spef_file $corner]
     }
     set clock_tree_built 1
-    read_sdc $project_dir/constraints/$mode.sdc
+    read_sdc $project_dir/$constraints_dir/$mode.sdc
     set sdc $views_dir/${top}_$mode.sdc
     write_sdc $sdc.raw
 

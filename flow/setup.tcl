@@ -20,7 +20,12 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
-set sdc_file $project_dir/constraints/func.sdc
+# A grade with a clock of its own keeps its constraints in a folder of their own.
+set constraints_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set constraints_dir $::env(SDC_DIR)
+}
+set sdc_file $project_dir/$constraints_dir/func.sdc
 if {[info exists ::env(SDC)]} {
   set sdc_file $::env(SDC)
 }

@@ -1,5 +1,5 @@
 # Checks and settings shared by every revision of romansh_vse; the paths come from the
-# including configuration's [vars]
+# including configuration's [vars], the constraints' folder too
 
 [files]
 synth = "$synth/romansh_vse.v"
@@ -8,11 +8,11 @@ gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -10,3 +10,4 @@ suffix = ""
 design = "design.json"
 synth = "build/synth"
 flow = "build/flow"
+constraints = "constraints"

@@ -9,6 +9,7 @@ suffix = "-eco"
 design = "designs/romansh_vse_eco.json"
 synth = "build/synth_eco"
 flow = "build/flow_eco"
+constraints = "constraints"
 
 # The routed final revision of release 1.0 is the start. The patch removes the cells that it
 # leaves without loads; every other start cell keeps its place.

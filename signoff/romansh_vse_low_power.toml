@@ -8,3 +8,4 @@ design = "$design"
 design = "designs/romansh_vse_low_power.json"
 synth = "build/synth_lp"
 flow = "build/flow_lp"
+constraints = "constraints"

@@ -9,6 +9,7 @@ design = "$design"
 design = "designs/romansh_vse_metal.json"
 synth = "build/synth_metal"
 flow = "build/flow_metal"
+constraints = "constraints"
 
 # The routed low-power layout is the start. Only met1 to met3 and the vias below via3 may change,
 # so that the chip reuses the base layers and the via3, met4, via4 and met5 masks of release 1.2.
