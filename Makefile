@@ -11,7 +11,11 @@ export PDK_ROOT ?= /opt/pdk
 
 TOP := romansh_vse
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(sort $(wildcard constraints/*.sdc))
+# A grade with a clock of its own keeps its constraints in a folder of their own, read after
+# the common ones.
+SDC_DIR ?= constraints
+export SDC_DIR
+SDC := $(sort $(wildcard constraints/*.sdc $(if $(filter-out constraints,$(SDC_DIR)),$(SDC_DIR)/*.sdc)))
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 LIBS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
         $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -38,6 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
                $(SDC) tools/tools.mk flow/spares.tcl $(REVISION_SETTINGS)
 
 .PHONY: metal_src synth_metal lint_metal bench_metal mutants_metal layout_metal own_checks_metal views_metal
+.PHONY: synth_fast lint_fast placed_fast layout_fast equiv_placed_fast early_fast bench_fast mutants_fast
 .PHONY: check_layout_lp own_checks_bad_lp block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
@@ -226,6 +231,69 @@ bench_metal: metal_src
 
 mutants_metal: metal_src
 	signoff run $(SIGNOFF_METAL) --only coverage,mutants --out build/signoff_mutants_metal -j $(SIGNOFF_CORES)
+
+# Fast grade: the metal revision's function from its own RTL (rtl_fast/, with the unchanged
+# units of the earlier revisions) at a 90 MHz core clock, laid out through the whole flow in the
+# same outline with the constraints of constraints/fast/. Its bench is the metal revision's.
+FAST_DESIGN := designs/$(TOP)_fast.json
+RTL_FAST := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
+SYNTH_FAST_DIR := build/synth_fast
+FLOW_FAST := build/flow_fast
+SIGNOFF_FAST := signoff/$(TOP)_fast.toml
+FAST_SDC_DIR := constraints/fast
+
+synth_fast:
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_FAST_DIR) RTL="$(RTL_FAST)" SDC_DIR=$(FAST_SDC_DIR)
+
+lint_fast:
+	$(LINT) $(TOP) $(RTL_FAST)
+
+FAST_LAYOUT := FLOW=$(FLOW_FAST) SYNTH_DIR=$(SYNTH_FAST_DIR) RTL="$(RTL_FAST)" \
+               REVISION_SETTINGS=flow/settings_fast.tcl SDC_DIR=$(FAST_SDC_DIR)
+
+placed_fast: synth_fast
+	$(MAKE) flow $(FAST_LAYOUT)
+
+layout_fast: synth_fast
+	$(MAKE) layout $(FAST_LAYOUT)
+
+equiv_placed_fast: placed_fast
+	$(MAKE) equiv_placed $(FAST_LAYOUT) EQ_DIR=build/eq_fast
+
+early_fast: placed_fast
+	$(MAKE) $(FLOW_FAST)/6_place_repair.def $(FAST_LAYOUT)
+	signoff run $(SIGNOFF_FAST) --early $(FLOW_FAST)/6_place_repair.def --out build/signoff_early_fast \
+	  -j $(SIGNOFF_CORES)
+
+bench_fast: metal_src
+	signoff run $(SIGNOFF_FAST) --only lock,design,bench --out build/signoff_bench_fast -j $(SIGNOFF_CORES)
+
+mutants_fast: metal_src
+	signoff run $(SIGNOFF_FAST) --only coverage,mutants --out build/signoff_mutants_fast -j $(SIGNOFF_CORES)
+
+# Setup paths by class, at the slow corner: a routed layout with the parasitics of a sign-off
+# run, or a placed one with wires estimated from placement
+PATH_CLASSES = timeout $(CHECK_TIMEOUT) $(PNR) scripts/path_classes.tcl
+
+.PHONY: fast_baseline path_classes_fast
+
+# Where 75 MHz stops: the routed metal revision against the fast grade's limits
+fast_baseline:
+	signoff run signoff/$(TOP)_fast_baseline.toml --only timing --out build/signoff_fast_baseline -j $(SIGNOFF_CORES) \
+	  || true
+	@mkdir -p build/fast_baseline
+	LAYOUT=$(FLOW_METAL)/final.odb CORNER=ss_100C_1v60 SDC=$(FAST_SDC_DIR)/func.sdc \
+	  SPEF=build/signoff_fast_baseline/parasitics/ss_100C_1v60.spef REPORT=build/fast_baseline/classes_ss.tsv \
+	  PATHS=build/fast_baseline/paths_ss.rpt $(PATH_CLASSES) 2>&1 | tee build/fast_baseline/classes_ss.log
+	grep -q '^path classes ss_100C_1v60: ' build/fast_baseline/classes_ss.log
+
+# The fast grade's placed layout, wires estimated
+path_classes_fast: placed_fast
+	@mkdir -p $(FLOW_FAST)/classes
+	LAYOUT=$(FLOW_FAST)/6_place_repair.odb CORNER=ss_100C_1v60 SDC=$(FAST_SDC_DIR)/func.sdc \
+	  REPORT=$(FLOW_FAST)/classes/placed_ss.tsv PATHS=$(FLOW_FAST)/classes/placed_ss.rpt $(PATH_CLASSES) 2>&1 \
+	  | tee $(FLOW_FAST)/classes/placed_ss.log
+	grep -q '^path classes ss_100C_1v60: ' $(FLOW_FAST)/classes/placed_ss.log
 
 # Equivalence of the synthesized netlist with the RTL
 $(STAMPS)/equiv: $(NETLIST) $(RTL) $(EQ_DEPS) FORCE
@@ -483,6 +551,7 @@ clock_latency: $(LAYOUT_DEF)
 	status=0; for corner in $(CORNERS); do \
 	  log=$(OWN)/latency/$$corner.log; \
 	  LAYOUT=$< CORNER=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef REPORT=$(OWN)/latency/$$corner.txt \
+	    SDC=$(SDC_DIR)/func.sdc \
 	    $(CLOCK_LATENCY) > $$log 2>&1 || status=1; \
 	  grep -E '^(clk at|latency|note|PASS|FAIL)' $$log || true; \
 	  grep -Eq "^(PASS|FAIL) clock latency $$corner" $$log || echo "FAIL clock latency $$corner: no verdict, see $$log"; \
