@@ -1393,3 +1393,198 @@ of hold slack, against +0.657 ns and +0.075 ns in release 1.2. The latest regist
 clocked at 3.413 ns at ss and 1.249 ns at ff, against 3.410 ns and 1.248 ns, within the
 3.5 ns limit. No net of that register's clock path was routed again, and the 3 ps were not
 traced further.
+
+
+Fast grade
+==========
+
+The fast grade, ``romansh_vse_fast``, is the metal revision's function at a 90 MHz core clock
+(``clk`` 11.111 ns), laid out again from RTL in the base revision's outline with every pin and
+SRAM where they were, so that it drops into the chip in place of the metal revision. 90 MHz
+carries the 720p raster at 72 frames per second (1,650 x 750 x 72 = 89.1 MHz) at one output
+pixel per cycle. ``STATUS`` bit 7 and ``ID`` 0x56534003 are those of the metal revision, so
+software and the testbench treat both alike. Its RTL is the low-power revision's with the
+metal function written in as ordinary logic, and the modules that differ stand in
+``rtl_fast/``. Releases 1.0 to 1.3 are unchanged.
+
+Where 75 MHz stops
+------------------
+
+The routed metal revision timed against the fast grade's limits misses setup at ss by
+1.588 ns on 63 endpoints (run fast-baseline, run record "Where 75 MHz stops"). Hold, the electrical limits, shift and the crossings pass. The misses fall into
+seven classes:
+
+======================================= ======== ========== ====== ==================================
+Class                                   Failing  Worst      Levels Cause
+======================================= ======== ========== ====== ==================================
+Step enable (stall) to the slot gates   6        -1.588 ns  16     buffering sized for 13.333 ns
+Disparity multipliers                   8        -1.319 ns  15     8 x 8 multiply in one stage
+Hole counters                           13       -1.303 ns  40     event as a 32-bit carry-in
+Blender                                 31       -0.906 ns  23     11 x 9 multiply, gap compare
+Warp window emit                        3        -0.344 ns  11     66-way select by the step count
+Boundary marks                          2        -0.252 ns  16     gap compare
+Scan output in the functional mode      1        -0.177 ns  9      chain end 1 mm from its pin
+======================================= ======== ========== ====== ==================================
+
+The east ports (+0.049 ns on ``out_ready``, +0.009 ns on ``out_valid``) and the crossing
+bound (+0.025 ns, on the metal patch's spare flop at the output unit) pass with almost
+nothing.
+
+To tell sizing from structure, the fast RTL without any of the changes below (the metal
+function written in, run fast-t0) went through the whole flow at 11.111 ns. Its placement
+met the clock with +0.27 ns by the flow's estimate, and its routed layout passes sign-off's
+slack and electrical checks with +0.327 ns of setup and +0.067 ns of hold. Every class that
+failed on the metal layout passes there:
+
+======================================= ============ ====== =====================================
+Class (fast-t0, routed)                 Worst        Levels Path
+======================================= ============ ====== =====================================
+Blender weight multiply                 +0.327 ns    20     ``weight_copy[3]`` to ``scaled_2[10]``
+Frame and hole counters                 +0.556 ns    41     ``frame_done`` to ``frame_count[31]``
+East port ``out_valid``                 +0.389 ns    7      ``u_rst_sync.stage2`` to ``out_valid``
+East port ``out_ready``                 +0.668 ns    6      ``out_ready`` to ``status[7]``
+Disparity multipliers                   +1.086 ns    21     ``stored_word[24]`` to ``scaled[7]``
+Boundary marks                          +1.132 ns    18     ``depth_2[0]`` to ``jump_2``
+Step enable to the clock gates          +1.420 ns    12     ``u_step.col[10]`` to a window gate
+Warp window (write and emit)            +1.095 ns    13     ``source_q[3]`` to a slot gate
+Crossings                               +4.159 ns    6      ``hold_addr[7]`` to ``staging[6]``
+SRAM read data to capture flops         +4.170 ns           right view, bank 3
+======================================= ============ ====== =====================================
+
+So the stall class and most of the multipliers' miss came from a layout sized and buffered
+for the slower clock, and the grade needs no pipeline stage. What remains thin is either
+long logic that a faster structure shortens at no cost in registers, or a port path that
+the layout holds.
+
+Changes by class
+----------------
+
+No change adds a pipeline stage or a register, so every port keeps its cycle timing and the
+output stream leaves in exactly the cycles that the metal revision's does. The register
+budget matters too: the low-power netlist with the metal function already fills 48.0% of
+the placeable area with scan and the spare sets (380,214 um2 of 380,554 um2 allowed on the
+fast-t0 netlist), so a change that added a register would cost spare sets.
+
+Hole and frame counters
+    ``frame_count``, ``frame_holes`` and ``last_frame_holes`` add their event as the carry-in
+    of a 32-bit adder, so ``frame_done`` and ``hole_done``, which leave the output unit at
+    the east edge, ripple through every bit. The counters now take the event as an enable
+    and add one to their own value, which the registers hold a whole cycle before. The carry
+    chain then starts at the counter's own flops beside it, and the event only selects.
+    ``frame_holes + 1`` is formed once and serves both the running count and the snapshot at
+    the frame's end. The values are unchanged in every cycle.
+
+Blender depth test
+    The first stage forms the depth gap (compare, subtract, select) and then compares it
+    with the threshold, and the mask logic and the colour select wait for the result. The
+    fast RTL forms ``right + threshold`` and ``left + threshold`` in 9 bits in parallel and
+    compares each with the other depth: the candidates are far apart when
+    ``left > right + threshold`` or ``right > left + threshold``. That is the same test with
+    one adder and one compare in series instead of a compare, a subtractor, a select and a
+    compare.
+
+Boundary left-neighbour test
+    The same restructure. ``depth_1 + threshold`` is already formed for the upper test, so
+    the left test adds only ``depth_2 + threshold`` and two compares.
+
+Multipliers
+    The disparity unit's 8 x 8 multiply and the blender's 11 x 9 multiplies stay in one
+    stage each. Synthesized and repaired at 11.111 ns they pass with +1.1 ns and +0.33 ns on
+    fast-t0. Splitting them over the stage after would add 9 registers a view in the
+    disparity unit and 45 in the blender, which the area does not allow. If the routed grade
+    still missed on the blender, the weight would be recoded a frame ahead (radix-4 Booth
+    digits held in the weight copy, 7 more registers), which halves the partial products;
+    that is kept in reserve.
+
+Step enable (stall)
+    No RTL change. ``out_room`` is ``~spare_valid`` of the output skid buffer, a register
+    beside the east pins as ``out_ready``'s loads must be, and the step decision follows
+    from registers only. The layout at 11.111 ns sizes and buffers the broadcast to the
+    clock gates of both views for the faster clock (+1.42 ns on fast-t0).
+
+Warp window
+    The depth test of a pixel and its write into the slot stay in one cycle, because the next
+    pixel can land on the same slot. The write enable of slot ``i`` is
+    ``target[i] & (~valid | stored depth <= source depth)``, both operands registered, and
+    it goes into the slot's clock gate with ``step``. The compare is 8 bits, and the path is
+    +1.10 ns on fast-t0. The emit select by the step count is +1.4 ns there, so it keeps its
+    binary select.
+
+East ports
+    ``out_ready`` reaches the skid buffer's flops and the stall bit ``status[7]``, which
+    samples ``out_valid & ~out_ready`` at every edge. The layout places that one register of
+    the register file in the east region beside the pins, as the metal revision's spare flop
+    was, so that its path is as short as the skid buffer's. ``out_valid`` is the skid
+    buffer's head flag gated with the synchronized core reset, and the reset comes from the
+    synchronizer near the clock pin; the layout holds it (+0.389 ns on fast-t0). A copy of
+    the synchronizer's last stage would shorten it, but a first stage with two loads is not
+    a two-flop synchronizer, so we keep one.
+
+Scan output
+    The chains end where the stitch by location ends them. On fast-t0 the worst
+    ``scan_out`` path in the functional mode has +2.0 ns.
+
+Budgets at 11.111 ns
+--------------------
+
+The port budgets follow the rule of the section "Timing budgets", with 0.4 ns of
+uncertainty, 0.175 ns of OCV on the insertion delay and 0.3 ns of skew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 12 12 16
+
+   * - Path (``clk``, 11.111 ns)
+     - Outside
+     - After uncertainty
+     - After OCV
+     - After skew
+     - Path before derate
+   * - ``left_*``, ``right_*`` in, ``*_ready`` out
+     - 5.0 ns
+     - 5.711 ns
+     - 5.536 ns
+     - 5.236 ns
+     - 4.99 ns
+   * - ``out_*`` out, ``out_ready`` in
+     - 7.25 ns
+     - 3.461 ns
+     - 3.286 ns
+     - 2.986 ns
+     - 2.84 ns
+
+The east edge keeps 2.84 ns of path inside, against 3.58 ns at 75 MHz, so its flops stay
+beside the pins with at most a few gates in front. The SRAM read path has half a period,
+5.556 ns; less the 0.58 ns of derated data delay and the 0.4 ns of uncertainty, 4.58 ns
+remain for the wire to the capture flop, its setup time and the skew between the two gates'
+branches (1.1 ns less than at 75 MHz). The insertion delay stays within 3.5 ns, since the
+tree does not depend on the period. The crossings are bounded by one core period, 11.111 ns.
+The core still uses a hold register two ``clk`` edges after its first synchronizer stage
+has taken the request level, which is more than two core periods after the port's edge.
+
+Latency and resets
+------------------
+
+No pipeline gets longer, so the latency from a pixel's input to its output, the drain after
+a frame's end and every cycle of the output stream are the metal revision's. The first
+pixel of a frame leaves in the same ``clk`` cycle in both, and ``make compare_fast`` checks
+that cycle by cycle at 11.111 ns.
+
+The core alone needs four ``clk`` edges of reset to clear every flop, well inside the
+16-cycle minimum. The minimum is set by both resets together: the port clears its request
+level at most 160 ns after ``rst_reg_n`` falls, and the core's synchronizer may take three
+``clk`` cycles more to see it. At 11.111 ns that is 193.3 ns, and 16 cycles are only 177.8
+ns, so the fast grade asks for ``rst_n`` low for at least 18 ``clk`` cycles (200 ns). The
+port reset's minimum of four ``clk_reg`` cycles is unchanged, since its clock is.
+
+Area, utilization and power
+---------------------------
+
+The changes add no register. The netlist of fast-t0, after scan, takes 380,214 um2 with the
+24 spare sets, 48.0% of the 791,997 um2 placeable area, at the limit of 48%. The fast RTL
+must stay within it, and the 24 spare sets of the low-power revision are placed as there.
+
+The low-power revision used 80.94 mW at 75 MHz, of which the 40 mW assumed for the SRAMs'
+static draw does not scale. The rest, 40.94 mW, scales to 49.1 mW at 90 MHz, so the grade
+should draw about 89 mW against the goal of 92.8 mW, with about 39 mW of logic against
+the 40.8 mW that 34 mW scales to.
