@@ -25,7 +25,11 @@ interface rows of bit 7, the RTL patch, the patch plan and the layout's reports.
 ran sign-off's frozen, antenna, equivalence, slack and electrical checks on that layout, the
 clock latency script, and a four-state gate-level test of the routed netlist with a set and
 a clear at one edge, a stall through a core reset and port resets around a stall. It found
-no fault of the function, and three of the plan's statements untrue of the layout.
+no fault of the function, and three of the plan's statements untrue of the layout. Rows F1
+to F13 come from a review of the specification's fast grade section before the grade's RTL
+changes, by one reviewer with the requirements and the plan alone. The reviewer recomputed
+every figure of the section and checked the restructured depth compare against the old one
+over all 2^24 pairs of depths and thresholds.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +398,103 @@ no fault of the function, and three of the plan's statements untrue of the layou
      - note
      - None needed.
      - Sign-off's equivalence and RTL checks (run metal-signoff).
+   * - F1
+     - The section allowed 380,554 um2, but 48% of 791,997 um2 is 380,158.6 um2: fast-t0's
+       netlist (380,214 um2) is 48.007%, over the limit, and only the own check's rounding
+       passed it. The changes' area was not counted.
+     - plan fault
+     - The utilization check compares unrounded and prints three decimals. The counter
+       change was dropped because it costs 425 um2; the two compare changes save 189 um2.
+       The section gives the limit in um2 and each change's area.
+     - ``make own_checks_fast`` (utilization with the spare sets), and
+       ``make utilization_bad``, which fails on the base netlist against a limit of 43.5%
+       that it misses by 0.04 points.
+   * - F2
+     - The metal revision's table (+0.690 ns on ``out_ready`` to ``status[7]``, +2.019 ns into
+       it from ``hold_addr``) predicts -0.082 ns and -0.203 ns at the fast limits, where the
+       baseline gives +0.049 ns and +0.025 ns as the classes' worst.
+     - wording
+     - The metal table is the patch stage's own timing at 13.333 ns. Timed with sign-off's
+       extraction at the fast limits, the two paths into the stall flop have +0.19 ns and
+       +0.02 ns, so neither is missing from the baseline. The record names its timer and
+       extraction.
+     - Run fast-baseline (sign-off's setup report lists the crossing into the stall flop at
+       +0.0249 ns).
+   * - F3
+     - ``out_valid``, ``left_ready`` and ``right_ready`` are gated with the synchronized reset
+       from the synchronizer beside the clock pin; the east edge has the tighter budget and
+       the longer wire, and the west ports had no figure.
+     - risk
+     - The section gives both figures (+0.389 ns and +1.89 ns on fast-t0) and the reason for
+       one synchronizer. The layout holds both.
+     - Sign-off's port budgets and slack on the fast grade (its ``output_setup`` items).
+   * - F4
+     - The restructured compare is exact in 9 bits, but written with 8-bit operands it wraps:
+       depths 1 and 1 with a threshold of 255 would count as far apart.
+     - risk
+     - Every operand of both compares is zero-extended to 9 bits in the RTL, and the section
+       says why.
+     - ``make equiv_fast_metal`` proves the fast RTL equal to the metal revision's netlist
+       over every input and state.
+   * - F5
+     - Read literally, the counter change would turn ``last_frame_holes`` into a counter, and
+       the priorities of clear and frame end were unstated.
+     - risk
+     - The counter change was dropped for its area (F1), so the counters are the metal
+       revision's.
+     - ``make equiv_fast_metal``.
+   * - F6
+     - The section did not say which clock ``status[7]`` uses. On a step-gated clock it
+       would not be set while the last pixel of a sequence waits with ``step`` at 0.
+     - risk
+     - The bit is on the ungated ``clk`` of the register file, as in the metal revision, and
+       the layout sends its flop to the east region. The section says both.
+     - ``make equiv_fast_metal``; the bench's ``out_stall`` run; the crossing class in
+       the fast grade's path report.
+   * - F7
+     - The insertion delay was asserted from the tree's independence of the period, but it
+       depends on the placement, and the metal revision had 87 ps to spare.
+     - risk
+     - The section says the tree rules are kept and the delay is measured.
+     - ``make own_checks_fast`` (clock latency at ss and ff, failing above 3.5 ns).
+   * - F8
+     - The SRAM half-cycle budget rests on a typical-only view and was not marked as an
+       estimate; duty cycle and the macro's pulse width were not addressed.
+     - risk
+     - The section marks the estimate, gives the tolerated delay (about 4.3 ns after the
+       falling edge) and asks for a 50% duty cycle.
+     - Sign-off's slack, pulse-width and minimum-period items, and its gate-level runs with
+       the 3 ns model at 11.111 ns.
+   * - F9
+     - Power was scaled, not measured, and the logic's margin is under 4%.
+     - risk
+     - The section leaves the figure to sign-off's power and IR checks on the routed grade.
+     - Sign-off's power and ir checks on the fast grade.
+   * - F10
+     - The thinnest path (the blender's weight multiply, +0.327 ns) keeps its form, and its
+       reserve costs spare sets.
+     - risk
+     - The reserve is costed at about three spare sets and decided on the placed fast RTL;
+       the routed grade's figure for the class is in the run record.
+     - The fast grade's path report by class.
+   * - F11
+     - A chip that counts the metal revision's 16 reset cycles gives only 177.8 ns at 90 MHz.
+     - wording
+     - The interface and the integration notes give the fast grade's 18 cycles (200 ns).
+     - None: the locked testbench holds ``rst_n`` for 16 cycles, and 18 is not played.
+   * - F12
+     - The register port's latency in ``clk_reg`` cycles can shorten at the new clock ratio.
+     - note
+     - The interface's 3 to 5 cycles still hold. The testbench's core-reset sweep assumes 24
+       core cycles in eight ``clk_reg`` cycles and fails one item at 11.111 ns on the fast and
+       the metal RTL alike; it stays open with its reason.
+     - ``make compare_fast`` (both revisions at 11.111 ns); the pending item of that run.
+   * - F13
+     - Wording: the window enable's target for a dropped source, the rule for a chain end,
+       the register port in the budget table, and that no exception is added.
+     - wording
+     - Fixed in the section.
+     - None.
 
 The table names the test or run that covers each case. Their results are kept in the run
 records.

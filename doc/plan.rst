@@ -1460,41 +1460,43 @@ Changes by class
 ----------------
 
 No change adds a pipeline stage or a register, so every port keeps its cycle timing and the
-output stream leaves in exactly the cycles that the metal revision's does. The register
-budget matters too: the low-power netlist with the metal function already fills 48.0% of
-the placeable area with scan and the spare sets (380,214 um2 of 380,554 um2 allowed on the
-fast-t0 netlist), so a change that added a register would cost spare sets.
-
-Hole and frame counters
-    ``frame_count``, ``frame_holes`` and ``last_frame_holes`` add their event as the carry-in
-    of a 32-bit adder, so ``frame_done`` and ``hole_done``, which leave the output unit at
-    the east edge, ripple through every bit. The counters now take the event as an enable
-    and add one to their own value, which the registers hold a whole cycle before. The carry
-    chain then starts at the counter's own flops beside it, and the event only selects.
-    ``frame_holes + 1`` is formed once and serves both the running count and the snapshot at
-    the frame's end. The values are unchanged in every cycle.
+output stream leaves in exactly the cycles that the metal revision's does. No timing exception
+is added. The area decides between changes as much as the timing does. The limit is 48% of
+the 791,997 um2 placeable area, 380,158.6 um2 after scan with the spare sets, compared
+unrounded, and the fast-t0 netlist already takes 380,214 um2 (48.007%), so a change must pay
+for itself in area or cost spare sets.
 
 Blender depth test
     The first stage forms the depth gap (compare, subtract, select) and then compares it
     with the threshold, and the mask logic and the colour select wait for the result. The
-    fast RTL forms ``right + threshold`` and ``left + threshold`` in 9 bits in parallel and
-    compares each with the other depth: the candidates are far apart when
-    ``left > right + threshold`` or ``right > left + threshold``. That is the same test with
-    one adder and one compare in series instead of a compare, a subtractor, a select and a
-    compare.
+    fast RTL forms ``right + threshold`` and ``left + threshold`` in parallel and compares
+    each with the other depth: the candidates are far apart when ``left > right + threshold``
+    or ``right > left + threshold``. Every operand is zero-extended to 9 bits, since an 8-bit
+    sum would wrap (depths 1 and 1 with a threshold of 255 would then count as far apart).
+    In 9 bits it is exactly the old test, with one adder and one compare in series instead
+    of a compare, a subtractor, a select and a compare.
 
 Boundary left-neighbour test
-    The same restructure. ``depth_1 + threshold`` is already formed for the upper test, so
-    the left test adds only ``depth_2 + threshold`` and two compares.
+    The same restructure, also in 9 bits. ``depth_1 + threshold`` is already formed for the
+    upper test, so the left test adds only ``depth_2 + threshold`` and two compares. With
+    both compare changes the netlist after scan is 189 um2 smaller than fast-t0's.
+
+Hole and frame counters
+    ``frame_count``, ``frame_holes`` and ``last_frame_holes`` add their event as the carry-in
+    of a 32-bit adder, so ``frame_done`` and ``hole_done``, which leave the output unit at
+    the east edge, ripple through every bit (41 levels, +0.556 ns on fast-t0). Taking the
+    event as an enable of ``count + 1`` starts the chain at the counter's own flops. It was
+    synthesized (run fast-t1) and costs 425 um2, six spare sets, because every bit then needs
+    a hold multiplexer, so the counters keep their form and the class is left to the layout.
 
 Multipliers
     The disparity unit's 8 x 8 multiply and the blender's 11 x 9 multiplies stay in one
     stage each. Synthesized and repaired at 11.111 ns they pass with +1.1 ns and +0.33 ns on
     fast-t0. Splitting them over the stage after would add 9 registers a view in the
-    disparity unit and 45 in the blender, which the area does not allow. If the routed grade
-    still missed on the blender, the weight would be recoded a frame ahead (radix-4 Booth
-    digits held in the weight copy, 7 more registers), which halves the partial products;
-    that is kept in reserve.
+    disparity unit and 45 in the blender, which the area does not allow. A reserve for the
+    blender is to recode the weight a frame ahead (radix-4 Booth digits held in the weight
+    copy), which halves the partial products for 7 more registers and their recoding, about
+    three spare sets; it is decided on the placed fast RTL.
 
 Step enable (stall)
     No RTL change. ``out_room`` is ``~spare_valid`` of the output skid buffer, a register
@@ -1505,30 +1507,42 @@ Step enable (stall)
 Warp window
     The depth test of a pixel and its write into the slot stay in one cycle, because the next
     pixel can land on the same slot. The write enable of slot ``i`` is
-    ``target[i] & (~valid | stored depth <= source depth)``, both operands registered, and
-    it goes into the slot's clock gate with ``step``. The compare is 8 bits, and the path is
-    +1.10 ns on fast-t0. The emit select by the step count is +1.4 ns there, so it keeps its
-    binary select.
+    ``target[i] & (~valid | stored depth <= source depth)``, with both operands registered,
+    where ``target`` is zero for an invalid source or one whose target lies outside the row.
+    The slot's clock gate takes ``step & (write | clear) | rst``. The compare is 8 bits, and
+    the path is +1.10 ns on fast-t0. The emit select by the step count is +1.4 ns there, so
+    it keeps its binary select.
 
-East ports
+East ports and the stall bit
     ``out_ready`` reaches the skid buffer's flops and the stall bit ``status[7]``, which
-    samples ``out_valid & ~out_ready`` at every edge. The layout places that one register of
-    the register file in the east region beside the pins, as the metal revision's spare flop
-    was, so that its path is as short as the skid buffer's. ``out_valid`` is the skid
-    buffer's head flag gated with the synchronized core reset, and the reset comes from the
-    synchronizer near the clock pin; the layout holds it (+0.389 ns on fast-t0). A copy of
-    the synchronizer's last stage would shorten it, but a first stage with two loads is not
-    a two-flop synchronizer, so we keep one.
+    samples ``out_valid & ~out_ready`` at every edge of the ungated ``clk``, as every status
+    bit does, so a pixel that waits at the end of a sequence with ``step`` at 0 still sets
+    it. The layout's settings send that one register of the register file to the east
+    region beside the pins, as the metal revision's spare flop was, so that its path is as
+    short as the skid buffer's. Its clear comes from the register port's hold registers
+    through the core's handshake, bounded by the 11.111 ns crossing limit.
+
+Reset-gated ports
+    ``out_valid``, ``left_ready`` and ``right_ready`` are skid buffer flags gated with the
+    synchronized core reset, which comes from the synchronizer beside the clock and reset
+    pins, 140 um west of the band's centre. The east edge has the tighter budget and the
+    longer wire (about 1.5 mm, against 1.2 mm to the west pins). The layout holds both
+    (+0.389 ns on ``out_valid`` and +1.89 ns on ``left_ready`` on fast-t0). A copy of the
+    synchronizer's last stage at the east end would shorten it, but a first stage with two
+    loads is not a two-flop synchronizer, and a later copy would leave ``out_valid`` high in
+    the first cycle of a reset, so we keep one.
 
 Scan output
-    The chains end where the stitch by location ends them. On fast-t0 the worst
-    ``scan_out`` path in the functional mode has +2.0 ns.
+    A chain ends where the stitch by location ends it, never on a synchronizer's first
+    stage. In the functional mode ``scan_out`` carries a core register against the 4 ns
+    tester budget; on fast-t0 the worst such path has +2.0 ns.
 
 Budgets at 11.111 ns
 --------------------
 
 The port budgets follow the rule of the section "Timing budgets", with 0.4 ns of
-uncertainty, 0.175 ns of OCV on the insertion delay and 0.3 ns of skew:
+uncertainty, 0.175 ns of OCV on the insertion delay and 0.3 ns of skew. The register port
+keeps its 16 ns outside on the unchanged 40 ns ``clk_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -1554,11 +1568,22 @@ uncertainty, 0.175 ns of OCV on the insertion delay and 0.3 ns of skew:
      - 2.84 ns
 
 The east edge keeps 2.84 ns of path inside, against 3.58 ns at 75 MHz, so its flops stay
-beside the pins with at most a few gates in front. The SRAM read path has half a period,
-5.556 ns; less the 0.58 ns of derated data delay and the 0.4 ns of uncertainty, 4.58 ns
-remain for the wire to the capture flop, its setup time and the skew between the two gates'
-branches (1.1 ns less than at 75 MHz). The insertion delay stays within 3.5 ns, since the
-tree does not depend on the period. The crossings are bounded by one core period, 11.111 ns.
+beside the pins with at most a few gates in front.
+
+The SRAM read path has half a period, 5.556 ns, with a clock of 50% duty cycle at the pin.
+Less the 0.58 ns of derated data delay and the 0.4 ns of uncertainty, 4.58 ns remain for
+the wire to the capture flop, its setup time and the skew between the two gates' branches
+(1.1 ns less than at 75 MHz). These figures rest on the macro's typical-only view and are an
+estimate. On fast-t0 the path has 4.17 ns of slack, so the macro could give its data about
+4.3 ns after the falling edge before the capture missed. The behavioural model used in
+simulation gives it after 3 ns, which leaves 2.56 ns at 11.111 ns. Sign-off's pulse-width
+and minimum-period items cover the macro's clock pin.
+
+The tree is built by the released scripts and settings (sdlclkp_4 gates, buffers of size 4
+and up, the sparse gates' copies of up to 64 registers), which do not depend on the period.
+The insertion delay depends on the placement, though, and is measured on the routed fast
+grade at ss and ff against the 3.5 ns limit. The crossings are bounded by one core period,
+11.111 ns.
 The core still uses a hold register two ``clk`` edges after its first synchronizer stage
 has taken the request level, which is more than two core periods after the port's edge.
 
@@ -1568,23 +1593,37 @@ Latency and resets
 No pipeline gets longer, so the latency from a pixel's input to its output, the drain after
 a frame's end and every cycle of the output stream are the metal revision's. The first
 pixel of a frame leaves in the same ``clk`` cycle in both, and ``make compare_fast`` checks
-that cycle by cycle at 11.111 ns.
+that cycle by cycle with both revisions at 11.111 ns.
+
+The register port's latency in ``clk_reg`` cycles can fall by one, since the core's
+synchronizer wait shrinks from 26.7 to 40 ns to 22.2 to 33.3 ns; the interface's range of 3
+to 5 ``clk_reg`` cycles still holds. The testbench's sweep of a core reset against an access
+counts 24 core cycles to its request at the eighth ``clk_reg`` edge, which holds at 13.333 ns
+only. At 11.111 ns a reset of delay 8 falls 3.2 core cycles after the request, before the
+access reaches the core, and a read then returns the reset value, which the interface
+allows but the sweep does not expect. The metal revision's RTL does the same at 11.111 ns.
+The item stays open, with its reason, in the list of pending items.
 
 The core alone needs four ``clk`` edges of reset to clear every flop, well inside the
 16-cycle minimum. The minimum is set by both resets together: the port clears its request
 level at most 160 ns after ``rst_reg_n`` falls, and the core's synchronizer may take three
 ``clk`` cycles more to see it. At 11.111 ns that is 193.3 ns, and 16 cycles are only 177.8
-ns, so the fast grade asks for ``rst_n`` low for at least 18 ``clk`` cycles (200 ns). The
-port reset's minimum of four ``clk_reg`` cycles is unchanged, since its clock is.
+ns, so the fast grade asks for ``rst_n`` low for at least 18 ``clk`` cycles (200 ns). A chip
+that counts the metal revision's 16 cycles must count 18 for the fast grade, and the
+interface and the integration notes say so. The port reset's minimum of four ``clk_reg``
+cycles is unchanged, since its clock is. The testbench holds ``rst_n`` for 16 cycles, so
+the 18-cycle length itself is not played.
 
 Area, utilization and power
 ---------------------------
 
-The changes add no register. The netlist of fast-t0, after scan, takes 380,214 um2 with the
-24 spare sets, 48.0% of the 791,997 um2 placeable area, at the limit of 48%. The fast RTL
-must stay within it, and the 24 spare sets of the low-power revision are placed as there.
+The changes add no register and save area. With the 24 spare sets of the low-power
+revision the fast netlist after scan must stay under 380,158.6 um2, compared unrounded; its
+figure on the routed grade is in the run record. The 24 sets are placed as there.
 
 The low-power revision used 80.94 mW at 75 MHz, of which the 40 mW assumed for the SRAMs'
 static draw does not scale. The rest, 40.94 mW, scales to 49.1 mW at 90 MHz, so the grade
 should draw about 89 mW against the goal of 92.8 mW, with about 39 mW of logic against
-the 40.8 mW that 34 mW scales to.
+the 40.8 mW that 34 mW scales to, a margin of under 4%. The layout at the faster clock
+upsizes and buffers more than a scaling shows, so sign-off's power and IR drop checks on the
+routed grade give the figures that count.
