@@ -8,13 +8,13 @@
     "rtl/vse_input_skid.sv",
     "rtl/vse_step_control.sv",
     "rtl_low_power/vse_line_memory.sv",
-    "rtl/vse_boundary.sv",
+    "rtl_fast/vse_boundary.sv",
     "rtl/vse_chroma_444.sv",
     "rtl/vse_disparity.sv",
     "rtl/vse_warp_window.sv",
     "rtl_low_power/vse_block_delay.sv",
     "rtl_low_power/vse_view.sv",
-    "rtl/vse_blend.sv",
+    "rtl_fast/vse_blend.sv",
     "rtl_fast/vse_regs.sv",
     "rtl/vse_reg_port.sv",
     "rtl/vse_reg_core.sv",

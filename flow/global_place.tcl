@@ -54,7 +54,11 @@ set groups [dict create \
   east [prefix_pattern $east_modules] \
   registers [prefix_pattern $register_modules]]
 
+# A grade may send single registers of another unit to the east end, where their port is.
 proc named_group {inst} {
+  if {[info exists ::east_registers] && [regexp $::east_registers [$inst getName]]} {
+    return east
+  }
   dict for {group pattern} $::groups {
     if {[regexp $pattern [$inst getName]]} {
       return $group
