@@ -43,6 +43,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl \
 
 .PHONY: metal_src synth_metal lint_metal bench_metal mutants_metal layout_metal own_checks_metal views_metal
 .PHONY: synth_fast lint_fast placed_fast layout_fast equiv_placed_fast early_fast bench_fast mutants_fast
+.PHONY: check_layout_fast own_checks_bad_fast
 .PHONY: check_layout_lp own_checks_bad_lp block_delay block_delay_bad synth_lp lint_lp bench_lp placed_lp layout_lp equiv_placed_lp early_lp mutants_lp own_checks_lp views_lp layout_final eco_src synth_eco bench_eco mutants_eco layout_eco own_checks_eco views_eco
 .PHONY: all ci signoff lint cases bench bench_final mutants synth equiv equiv_placed early flow layout check_layout check_layout_bad clean FORCE
 .PHONY: own_checks own_checks_bad scan_shift reset_x clock_latency utilization
@@ -271,6 +272,30 @@ bench_fast: metal_src
 mutants_fast: metal_src
 	signoff run $(SIGNOFF_FAST) --only coverage,mutants --out build/signoff_mutants_fast -j $(SIGNOFF_CORES)
 
+# The fast RTL against the metal revision's synthesized netlist: the restructured compares and
+# the metal function written in must equal the metal revision in every state
+.PHONY: equiv_fast_metal
+
+equiv_fast_metal: synth_metal
+	$(EQ) --netlist $(SYNTH_METAL_DIR)/$(TOP).v --out build/eq_fast_metal $(RTL_FAST)
+
+# The same proof on a blender whose depth test wraps in 8 bits, which must fail
+EQ_FAST_BAD := build/eq_fast_metal_bad
+
+.PHONY: equiv_fast_metal_bad
+
+equiv_fast_metal_bad: synth_metal
+	rm -rf $(EQ_FAST_BAD)
+	mkdir -p $(EQ_FAST_BAD)
+	sed -E 's/\(\{1.b0, left_depth\} > right_reach\)/(left_depth > right_depth + threshold)/' $(BLEND_FAST) \
+	  > $(EQ_FAST_BAD)/vse_blend.sv
+	if cmp -s $(BLEND_FAST) $(EQ_FAST_BAD)/vse_blend.sv; then echo "the bad blender equals the good one"; exit 1; fi
+	if $(EQ) --netlist $(SYNTH_METAL_DIR)/$(TOP).v --out $(EQ_FAST_BAD)/run \
+	  $(patsubst $(BLEND_FAST),$(EQ_FAST_BAD)/vse_blend.sv,$(RTL_FAST)) > $(EQ_FAST_BAD).log 2>&1; then \
+	  echo "the equivalence check passed a depth test that wraps in 8 bits"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FAST_BAD).log
+	@echo "the equivalence check fails on the depth test that wraps in 8 bits, as it should"
+
 # Setup paths by class, at the slow corner: a routed layout with the parasitics of a sign-off
 # run, or a placed one with wires estimated from placement
 PATH_CLASSES = timeout $(CHECK_TIMEOUT) $(PNR) scripts/path_classes.tcl
@@ -455,18 +480,26 @@ mutants_eco: eco_src
 	signoff run $(SIGNOFF_ECO) --only coverage,mutants --out build/signoff_mutants_eco -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
-# The low-power revision's flow to placement takes the place of the base revision's. The metal
-# revision adds its bench, mutants and cycle comparison; its patch stage needs the routed
-# low-power layout, which only make signoff builds.
-ci: lint lint_lp lint_metal bench mutants bench_eco mutants_eco bench_lp mutants_lp bench_metal mutants_metal \
-    block_delay block_delay_bad compare_lp compare_bad compare_metal compare_metal_bad synth check_layout_lp \
-    check_layout_bad own_checks_bad_lp equiv_placed_lp early_lp
+# The fast grade's flow to placement, with its floorplan check, early sign-off and placed
+# equivalence, takes the place of the low-power revision's. The metal revision adds its bench,
+# mutants and cycle comparison; its patch stage needs the routed low-power layout, which only
+# make signoff builds.
+ci: lint lint_lp lint_metal lint_fast bench mutants bench_eco mutants_eco bench_lp mutants_lp bench_metal \
+    mutants_metal bench_fast mutants_fast block_delay block_delay_bad compare_lp compare_bad compare_metal \
+    compare_metal_bad compare_fast compare_fast_bad synth check_layout_fast check_layout_bad own_checks_bad_fast \
+    equiv_placed_fast early_fast
 
 check_layout_lp: placed_lp
 	$(MAKE) check_layout $(LP_LAYOUT)
 
 own_checks_bad_lp: placed_lp
 	$(MAKE) own_checks_bad $(LP_LAYOUT)
+
+check_layout_fast: placed_fast
+	$(MAKE) check_layout $(FAST_LAYOUT)
+
+own_checks_bad_fast: placed_fast
+	$(MAKE) own_checks_bad $(FAST_LAYOUT)
 
 # The project's own checks of what sign-off does not measure. The layout is the final one
 # once it is built, else the placed one.
@@ -499,6 +532,21 @@ LP_ARGS := $(LP_LAYOUT) DESIGN=$(LP_DESIGN) SIGNOFF_OUT=build/signoff/$(TOP)_low
 # low-power revision's GDS
 METAL_ARGS := FLOW=$(FLOW_METAL) SYNTH_DIR=$(SYNTH_METAL_DIR) RTL="$(RTL_METAL)" DESIGN=$(METAL_DESIGN) \
               SIGNOFF_OUT=build/signoff/$(TOP)_metal OWN=build/own/metal VIEWS=build/views/metal
+
+# The fast grade: its own checks, its utilization with the spare cells, and its pins and SRAMs
+# against the base revision
+FAST_ARGS := $(FAST_LAYOUT) DESIGN=$(FAST_DESIGN) SIGNOFF_OUT=build/signoff/$(TOP)_fast OWN=build/own/fast \
+             VIEWS=build/views/fast
+
+.PHONY: own_checks_fast views_fast
+
+own_checks_fast:
+	status=0; \
+	  $(MAKE) revision_checks $(FAST_ARGS) || status=1; \
+	  python3 scripts/utilization.py $(FLOW_FAST)/final.def --base $(NETLIST) --final $(SYNTH_FAST_DIR)/$(TOP).v \
+	    --spares --name fast || status=1; \
+	  python3 scripts/compare_revisions.py $(FLOW)/final.def $(FLOW_FAST)/final.def || status=1; \
+	  exit $$status
 
 own_checks_metal:
 	status=0; \
@@ -553,7 +601,7 @@ clock_latency: $(LAYOUT_DEF)
 	  LAYOUT=$< CORNER=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef REPORT=$(OWN)/latency/$$corner.txt \
 	    SDC=$(SDC_DIR)/func.sdc \
 	    $(CLOCK_LATENCY) > $$log 2>&1 || status=1; \
-	  grep -E '^(clk at|latency|note|PASS|FAIL)' $$log || true; \
+	  grep -E '^(clk at|latency|port registers|note|PASS|FAIL)' $$log || true; \
 	  grep -Eq "^(PASS|FAIL) clock latency $$corner" $$log || echo "FAIL clock latency $$corner: no verdict, see $$log"; \
 	  grep -q "^PASS clock latency $$corner" $$log || status=1; \
 	done; exit $$status
@@ -597,7 +645,7 @@ clock_latency_bad:
 	grep -q '^FAIL clock latency ss_100C_1v60: insertion delay .* is over 3.5 ns' $(OWN)/latency_bad.log
 	@echo "clock_latency fails on the long tree, as it should"
 
-utilization_bad: $(NETLIST)
+utilization_bad: $(NETLIST) $(LAYOUT_DEF)
 	@mkdir -p $(OWN)
 	if python3 scripts/utilization.py tests/cases/utilization_over/layout.def --base $(NETLIST) \
 	  > $(OWN)/utilization_bad.log 2>&1; then \
@@ -607,7 +655,11 @@ utilization_bad: $(NETLIST)
 	  --spares > $(OWN)/utilization_spares_bad.log 2>&1; then \
 	  echo "utilization passed a layout without the spare cells it was asked to count"; exit 1; fi
 	grep -q '^FAIL outline and utilization: --spares needs the final netlist and spare cells' $(OWN)/utilization_spares_bad.log
-	@echo "utilization fails on the small outline and on missing spare cells, as it should"
+	if python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) --base-limit 0.435 \
+	  > $(OWN)/utilization_edge_bad.log 2>&1; then \
+	  echo "utilization passed the base netlist over a limit of 43.5 % by less than 0.05 points"; exit 1; fi
+	grep -q '^FAIL base utilization: 43.5[0-4][0-9] %' $(OWN)/utilization_edge_bad.log
+	@echo "utilization fails on the small outline, on missing spare cells and on a limit missed by a rounding, as it should"
 
 compare_revisions_bad:
 	@mkdir -p $(OWN)
@@ -743,12 +795,19 @@ views_lp: views_final
 views_metal: views_lp
 	$(MAKE) views $(METAL_ARGS) VIEW_REFERENCE=build/views/low_power/$(TOP).lef
 
+# The fast grade drops in for the metal revision, so its abstract is checked against the
+# low-power revision's, which the metal revision keeps.
+views_fast: views_lp
+	$(MAKE) views $(FAST_ARGS) VIEW_REFERENCE=build/views/low_power/$(TOP).lef
+
 # The README's picture: the final revision's layout, scaled
-picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png $(FLOW_METAL)/metal.png
+picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png $(FLOW_METAL)/metal.png \
+         $(FLOW_FAST)/final.png
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
 	convert $(FLOW_ECO)/patch.png -resize 1400x -colors 256 doc/eco_patch.png
 	convert $(FLOW_LP)/spares.png -resize 1600x -colors 256 doc/low_power_spares.png
 	convert $(FLOW_METAL)/metal.png -resize 1600x -colors 256 doc/metal_patch.png
+	convert $(FLOW_FAST)/final.png -resize 900x -colors 256 doc/fast_layout.png
 
 # The metal revision's used spare cells and routed nets
 $(FLOW_METAL)/metal.png: $(FLOW_METAL)/1_metal.odb flow/metal_picture.tcl
@@ -764,24 +823,27 @@ $(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
 
 # Every revision, one whole sign-off run at a time. The own checks, the cycle comparisons and
 # the views follow whatever the command's verdict, so that every miss shows.
-signoff: layout layout_final layout_eco layout_lp layout_metal
+signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(FINAL_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_LP) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_METAL) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(SIGNOFF_FAST) -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
 	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) -k own_checks_lp || status=1; \
 	  $(MAKE) -k own_checks_metal || status=1; \
+	  $(MAKE) -k own_checks_fast || status=1; \
 	  $(MAKE) gds_base_layers_bad || status=1; \
-	  $(MAKE) -k compare_lp compare_eco_final compare_metal || status=1; \
+	  $(MAKE) -k compare_lp compare_eco_final compare_metal compare_fast || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views_final || status=1; \
 	  $(MAKE) views_eco || status=1; \
 	  $(MAKE) views_lp || status=1; \
 	  $(MAKE) views_metal || status=1; \
+	  $(MAKE) views_fast || status=1; \
 	  exit $$status
 
 # Cycle-by-cycle comparison of two revisions' output ports over every run of a bench. The ECO
@@ -863,9 +925,43 @@ compare_metal_bad: metal_src
 	grep -q '^FAIL cycle compare: low_power against metal, 0 of 1 runs alike' $(COMPARE)/metal_bad_swapped.log
 	@echo "cycle_compare fails on STATUS bit 7 leaking into bit 6 and on bit 7 set in the wrong revision, as it should"
 
+# The fast grade against the metal revision over every run of the metal bench, both at the fast
+# grade's clock. The fast grade adds no pipeline stage, so every port must match in every cycle,
+# and the log gives the first out_valid of each, which shows any latency added.
+FAST_PERIOD := +period_ns=11.111
+BLEND_FAST := $(filter %/vse_blend.sv,$(RTL_FAST))
+
+.PHONY: compare_fast compare_fast_bad
+
+compare_fast: metal_src
+	rm -rf $(COMPARE)/fast
+	@mkdir -p $(COMPARE)
+	$(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a fast=$(FAST_DESIGN) --b metal=$(METAL_DESIGN) --plusargs $(FAST_PERIOD) \
+	  --out $(COMPARE)/fast 2>&1 | tee $(COMPARE)/fast.log
+
+# The bad input is the fast grade with the blender's rounding left out, on the blend run.
+COMPARE_FAST_BAD := $(COMPARE)/fast_bad
+COMPARE_FAST_RUN := +test=blend +case_root=tests/cases/final
+
+compare_fast_bad: metal_src
+	rm -rf $(COMPARE_FAST_BAD)
+	@mkdir -p $(COMPARE_FAST_BAD)
+	sed -E 's/scaled_2\[i\]\[10:1\] \+ 10.\(scaled_2\[i\]\[0\]\)/scaled_2[i][10:1]/' $(BLEND_FAST) \
+	  > $(COMPARE_FAST_BAD)/vse_blend.sv
+	if cmp -s $(BLEND_FAST) $(COMPARE_FAST_BAD)/vse_blend.sv; then echo "the bad blender equals the good one"; exit 1; fi
+	if $(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a unrounded=$(FAST_DESIGN) --b metal=$(METAL_DESIGN) \
+	  --replace-a $(BLEND_FAST)=$(COMPARE_FAST_BAD)/vse_blend.sv --plusargs $(FAST_PERIOD) --only '$(COMPARE_FAST_RUN)' \
+	  --out $(COMPARE_FAST_BAD)/run > $(COMPARE)/fast_bad.log 2>&1; then \
+	  echo "cycle_compare passed the blender without its rounding"; exit 1; fi
+	grep -Eq '^DIFF test=blend,case_root=final: clk cycle [0-9]+ \([0-9.]+ ns\): out_(y|c) unrounded ' $(COMPARE)/fast_bad.log
+	grep -q '^FAIL cycle compare: unrounded against metal, 0 of 1 runs alike' $(COMPARE)/fast_bad.log
+	@echo "cycle_compare fails on the blender without its rounding, as it should"
+
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(SYNTH_METAL_DIR) $(EQ_DIR) \
 	  build/eq_lp $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) $(FLOW_LP) $(FLOW_METAL) build/metal build/compare \
 	  build/signoff_bench_lp build/signoff_early_lp build/signoff_bench_metal build/signoff_mutants_metal \
 	  build/eco $(OWN) build/views build/cases.log build/signoff_bench_eco \
-	  build/signoff_bench build/signoff_bench_final build/signoff_early
+	  build/signoff_bench build/signoff_bench_final build/signoff_early $(SYNTH_FAST_DIR) $(FLOW_FAST) build/eq_fast \
+	  build/signoff_bench_fast build/signoff_mutants_fast build/signoff_early_fast build/fast_baseline \
+	  build/signoff_fast_baseline

@@ -183,6 +183,45 @@ proc main {} {
   puts [format "latency max %.3f ns (%s), min %.3f ns (%s), mean %.3f ns, skew %.3f ns" \
     $maximum [lindex $latencies end 1] $minimum [lindex $latencies 0 1] $mean $skew]
 
+  # Port registers against the mean arrival, which the port budgets count from. Sign-off's
+  # clock check judges them; the figure is given here for the record.
+  set arrivals [dict create]
+  foreach entry $latencies {
+    dict set arrivals [lindex $entry 1] [lindex $entry 0]
+  }
+  set port_clocks {}
+  set video_inputs [get_ports -quiet {left_* right_* out_ready}]
+  set video_outputs [get_ports -quiet {out_valid out_y* out_c* out_hole out_eol out_eof left_ready right_ready}]
+  if {[llength $video_inputs] > 0} {
+    foreach pin [all_fanout -from $video_inputs -endpoints_only -flat] {
+      lassign [pin_cell $pin] instance
+      set clock_pin [get_pins -quiet $instance/CLK]
+      if {[llength $clock_pin] == 1} {
+        lappend port_clocks [get_full_name $clock_pin]
+      }
+    }
+  }
+  if {[llength $video_outputs] > 0} {
+    foreach pin [all_fanin -to $video_outputs -startpoints_only -flat] {
+      if {[dict exists $arrivals [get_full_name $pin]]} {
+        lappend port_clocks [get_full_name $pin]
+      }
+    }
+  }
+  set port_arrivals {}
+  foreach name [lsort -unique $port_clocks] {
+    if {[dict exists $arrivals $name]} {
+      lappend port_arrivals [dict get $arrivals $name]
+    }
+  }
+  if {[llength $port_arrivals] > 0} {
+    set port_arrivals [lsort -real $port_arrivals]
+    set early [expr {[lindex $port_arrivals 0] - $mean}]
+    set late [expr {[lindex $port_arrivals end] - $mean}]
+    puts [format "port registers: %d, clocked %.3f to %.3f ns, %+.3f to %+.3f ns from the mean arrival" \
+      [llength $port_arrivals] [lindex $port_arrivals 0] [lindex $port_arrivals end] $early $late]
+  }
+
   # Verdict
   if {$repeaters == 0 || $root_loads > 0} {
     fail [format "no clock tree in %s: the %s port drives %d clock gates and registers directly (max %.3f ns, skew %.3f ns)" \

@@ -323,6 +323,15 @@ def compare_register(lines_a, lines_b, ports, expectations, differences):
     return reads, expected_cycles
 
 
+def first_output(stream, ports):
+    """The clk cycle of the first out_valid, or None."""
+    valid = ports.index("out_valid")
+    for cycle, _, _, values in stream:
+        if values.split()[valid] == "1":
+            return cycle
+    return None
+
+
 def compare_run(run, traces, names, expectations, limit):
     headers_a, streams_a = read_trace(traces[0])
     headers_b, streams_b = read_trace(traces[1])
@@ -338,7 +347,8 @@ def compare_run(run, traces, names, expectations, limit):
         if length_a != length_b:
             differences.add(clock, min(length_a, length_b), "-", "run length", f"{length_a} cycles",
                             f"{length_b} cycles")
-    return differences, reads, expected_cycles, len(streams_a["c"]), len(streams_a["r"])
+    firsts = [first_output(streams["c"], port_names(headers_a["c"])) for streams in (streams_a, streams_b)]
+    return differences, reads, expected_cycles, len(streams_a["c"]), len(streams_a["r"]), firsts
 
 
 def report_expected(label, folder, suffix, expectations, reads, expected_cycles):
@@ -373,6 +383,7 @@ def main():
                         help="reads of ADDRESS may differ in the bits of MASK alone, where those bits read A in "
                              "the first revision and B in the second (* for any value)")
     parser.add_argument("--only", action="append", default=[], help="play only the runs with these plusargs")
+    parser.add_argument("--plusargs", default="", help="added to every run of both revisions, such as a clock period")
     parser.add_argument("--out", required=True)
     parser.add_argument("--shown", type=int, default=10, help="differences shown per run")
     parser.add_argument("--timeout", type=int, default=600, help="seconds per simulation")
@@ -404,6 +415,7 @@ def main():
     for plusargs in runs:
         run = run_name(plusargs)
         folder = Path(args.out) / run
+        plusargs = f"{plusargs} {args.plusargs}".strip()
         folder.mkdir(parents=True, exist_ok=True)
         run_started = time.monotonic()
         try:
@@ -450,7 +462,7 @@ def main():
 
         seconds = time.monotonic() - run_started
         parts = []
-        for where, differences, reads, expected_cycles, core_cycles, reg_cycles in results:
+        for where, differences, reads, expected_cycles, core_cycles, reg_cycles, firsts in results:
             for line in differences.shown:
                 print(line)
             report_expected(f"{run}{where}", folder, where.replace(" ", "_"), args.expect_read, reads,
@@ -464,6 +476,15 @@ def main():
             else:
                 but = " but for the expected reads" if any(expected_cycles.values()) else ""
                 parts.append(f"{lead}{core_cycles} clk and {reg_cycles} clk_reg cycles alike{but}")
+            # The output's latency: where the streams are alike cycle by cycle, the first pixel
+            # leaves in the same cycle and nothing is added.
+            if firsts[0] is None or firsts[1] is None:
+                none = " and ".join(name for name, first in zip(names, firsts) if first is None)
+                parts.append(f"{lead}no out_valid in {none}")
+            else:
+                added = firsts[0] - firsts[1]
+                parts.append(f"{lead}first out_valid at clk cycle {firsts[0]} in {names[0]} and {firsts[1]} in "
+                             f"{names[1]}, {added} cycles of latency added")
 
         bench_text = ", ".join(f"{name} {verdict}" for name, verdict in zip(names, verdicts))
         alike = not any(result[1].count for result in results)

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--final", help="the final revision's synthesized netlist, where it is built")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--name", default="final", help="the revision of --final, as the report names it")
+    parser.add_argument("--base-limit", type=float, help="a utilization limit for the base netlist in place of the "
+                        "settings' (a fraction)")
     parser.add_argument("--spares", action="store_true",
                         help="add the layout's spare cells (spare_*) to the final netlist's area")
     args = parser.parse_args()
@@ -74,18 +76,20 @@ def main():
     print(f"outline: die {width:.2f} x {height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"placeable {placeable:.0f} um2")
 
-    limit = float(settings["utilization_base"])
+    # The limits are compared unrounded.
+    limit = args.base_limit if args.base_limit is not None else float(settings["utilization_base"])
     utilization = base_area / placeable
-    report("base utilization", utilization <= limit + 0.0005,
-           f"{100 * utilization:.1f} % ({base_area:.0f} um2 of {base_cells} cells after scan over "
-           f"{placeable:.0f} um2 placeable), at most {100 * limit:.0f} %")
+    report("base utilization", utilization <= limit,
+           f"{100 * utilization:.3f} % ({base_area:.0f} um2 of {base_cells} cells after scan over "
+           f"{placeable:.0f} um2 placeable), at most {100 * limit:g} % ({limit * placeable:.0f} um2)")
 
     if final:
         limit = float(settings["utilization_limit"])
         utilization = final[0] / placeable
-        report(f"{args.name} utilization", utilization <= limit + 0.0005,
-               f"{100 * utilization:.1f} % ({final[0]:.0f} um2 of {final[1]} cells after scan in the same "
-               f"outline), at most {100 * limit:.0f} %, {100 * (final[0] / base_area - 1):+.1f} % on the base")
+        report(f"{args.name} utilization", utilization <= limit,
+               f"{100 * utilization:.3f} % ({final[0]:.0f} um2 of {final[1]} cells after scan in the same "
+               f"outline), at most {100 * limit:g} % ({limit * placeable:.0f} um2), "
+               f"{100 * (final[0] / base_area - 1):+.1f} % on the base")
     else:
         print("note: the final revision's netlist is not built, so its utilization is not measured")
 
