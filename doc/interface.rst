@@ -8,6 +8,10 @@ those ports and registers, including the outcome wherever two requests meet on o
 register or resource. The function behind the pixels (warping, blending, the line memory
 and the step control) is given in *Romansh-VSE specification*.
 
+The fast grade runs ``clk`` at 11.111 ns (90 MHz) and is the metal revision at every port and
+register in every cycle. Where this document names the metal revision, the fast grade is
+meant too. Its own figures are the video budgets below and the core reset's length.
+
 
 Ports
 =====
@@ -17,7 +21,9 @@ block's registers. The edges are those of the specification's floorplan section:
 pins lie in the strips where the band meets the west and east edges, the register port in
 the north row's control channel and the clock, reset and scan pins in the south row's tie
 channel. Every input also has a minimum outside delay of 0 ns, is driven by a
-``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF.
+``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF. The fast grade keeps each edge's
+share of the shorter period: 5.0 ns outside on the west edge and 7.25 ns on the east edge,
+with the register port's 16 ns unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +324,10 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
    * - 0x00
      - ``ID``
      - [31:16] 0x5653, [15:8] ``MAX_DISP``, [7:0] revision: 0x01 in the base and final
-       revisions, 0x02 in the ECO and low-power revisions, 0x03 in the metal revision
+       revisions, 0x02 in the ECO and low-power revisions, 0x03 in the metal revision and
+       the fast grade
      - 0x56534001 at ``MAX_DISP`` 64 (ECO and low-power revisions 0x56534002, metal
-       revision 0x56534003)
+       revision and fast grade 0x56534003)
      - RO
    * - 0x01
      - ``COMMIT``
@@ -568,8 +575,8 @@ skid buffers fill and their ready outputs fall.
 Resets
 ------
 
-``rst_n`` must be low for at least 16 ``clk`` cycles and ``rst_reg_n`` for at least 4
-``clk_reg`` cycles. Each enters a two-flop synchronizer, so the reset takes effect at the
+``rst_n`` must be low for at least 16 ``clk`` cycles (18 in the fast grade, 200 ns) and
+``rst_reg_n`` for at least 4 ``clk_reg`` cycles. Each enters a two-flop synchronizer, so the reset takes effect at the
 second edge of its own clock after the input falls (the third if the first stage misses
 the edge) and ends the same way after the input rises. In the table, an access is in
 progress from the edge that samples ``reg_req`` until the port sees the acknowledge low
