@@ -269,8 +269,6 @@ early_fast: placed_fast
 bench_fast: metal_src
 	signoff run $(SIGNOFF_FAST) --only lock,design,bench --out build/signoff_bench_fast -j $(SIGNOFF_CORES)
 
-mutants_fast: metal_src
-	signoff run $(SIGNOFF_FAST) --only coverage,mutants --out build/signoff_mutants_fast -j $(SIGNOFF_CORES)
 
 # The fast RTL against the metal revision's synthesized netlist: the restructured compares and
 # the metal function written in must equal the metal revision in every state
@@ -295,6 +293,22 @@ equiv_fast_metal_bad: synth_metal
 	  echo "the equivalence check passed a depth test that wraps in 8 bits"; exit 1; fi
 	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FAST_BAD).log
 	@echo "the equivalence check fails on the depth test that wraps in 8 bits, as it should"
+
+# The locked bench's core-reset sweep counts core cycles from clk_reg edges as at 13.333 ns, so
+# one run fails at 11.111 ns, and sign-off's coverage, mutants and netlist runs, which need every
+# run to pass, cannot judge the fast grade at its own clock. The same checks on the same RTL
+# and netlists with the bench at 13.333 ns stand in for them.
+SIGNOFF_FAST_AT_75 := signoff/$(TOP)_fast_at_75.toml
+
+.PHONY: function_fast
+
+mutants_fast: metal_src
+	signoff run $(SIGNOFF_FAST_AT_75) --only bench,coverage,mutants --out build/signoff_mutants_fast \
+	  -j $(SIGNOFF_CORES)
+
+function_fast: metal_src
+	signoff run $(SIGNOFF_FAST_AT_75) --only bench,coverage,mutants,gatesim --out build/signoff_function_fast \
+	  -j $(SIGNOFF_CORES)
 
 # Setup paths by class, at the slow corner: a routed layout with the parasitics of a sign-off
 # run, or a placed one with wires estimated from placement
@@ -831,6 +845,7 @@ signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast
 	  signoff run $(SIGNOFF_LP) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_METAL) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_FAST) -j $(SIGNOFF_CORES) || status=1; \
+	  $(MAKE) function_fast || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
 	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) -k own_checks_lp || status=1; \

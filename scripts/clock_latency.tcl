@@ -193,8 +193,8 @@ proc main {} {
   set video_inputs [get_ports -quiet {left_* right_* out_ready}]
   set video_outputs [get_ports -quiet {out_valid out_y* out_c* out_hole out_eol out_eof left_ready right_ready}]
   if {[llength $video_inputs] > 0} {
-    foreach pin [all_fanout -from $video_inputs -endpoints_only -flat] {
-      lassign [pin_cell $pin] instance
+    foreach path_end [find_timing_paths -from $video_inputs -group_path_count 10000 -endpoint_path_count 1] {
+      lassign [pin_cell [get_property $path_end endpoint]] instance
       set clock_pin [get_pins -quiet $instance/CLK]
       if {[llength $clock_pin] == 1} {
         lappend port_clocks [get_full_name $clock_pin]
@@ -202,10 +202,8 @@ proc main {} {
     }
   }
   if {[llength $video_outputs] > 0} {
-    foreach pin [all_fanin -to $video_outputs -startpoints_only -flat] {
-      if {[dict exists $arrivals [get_full_name $pin]]} {
-        lappend port_clocks [get_full_name $pin]
-      }
+    foreach path_end [find_timing_paths -to $video_outputs -group_path_count 10000 -endpoint_path_count 1] {
+      lappend port_clocks [get_full_name [get_property $path_end startpoint]]
     }
   }
   set port_arrivals {}
