@@ -7,7 +7,7 @@ outline: the base revision, which flags holes, the final revision, which also fi
 up to 32 holes, (release 1.1) the ECO revision, the final revision with a programmable
 fill limit, patched on its routed layout, (release 1.2) the low-power revision, and (release
 1.3) the metal revision, the low-power revision with an output stall bit, made with metal
-alone. Every pin and SRAM macro has the same coordinates in all of them,
+alone, and (release 1.4) the fast grade, the metal revision's function at 90 MHz. Every pin and SRAM macro has the same coordinates in all of them,
 so the chip floorplan does not change between them. The function and the floorplan are
 given in *Romansh-VSE specification*, and the ports, registers and every outcome at them in
 *Romansh-VSE interface*. The figures below come from the whole sign-off runs of route-a4 of the
@@ -407,6 +407,42 @@ metal-signoff). Of the 24 spare sets, 11 are still whole: columns 0 and 1 of bot
 row 0, 8 and 9 of row 1, and 10 and 11 of both rows. The other 13 have lost between one and
 seven cells; ``runs/metal_eco.rst`` lists what each lost.
 
+Fast grade in place of the metal revision
+=========================================
+
+The fast grade (release 1.4, ``romansh_vse_fast``) is the metal revision's function laid
+out again from RTL with ``clk`` at 11.111 ns (90 MHz), in the same outline with every pin
+and SRAM at the same coordinates. ``ID`` reads 0x56534003 and ``STATUS`` bit 7 behaves as
+in the metal revision, and every port matches the metal revision in every cycle, so software
+and the chip's testbench need no change. The whole layout differs, so it is a full mask set,
+not a respin.
+
+The chip must do the following to use it.
+
+* Run ``clk`` at up to 90 MHz with a 50% duty cycle (the SRAMs give their read data after
+  the falling edge, and the capture has half a period). ``clk_reg`` stays at 25 MHz.
+* Hold ``rst_n`` low for at least 18 ``clk`` cycles (200 ns), not 16: both resets together
+  need 200 ns, and 16 cycles of 11.111 ns are only 177.8 ns.
+* Time the video ports against 5.0 ns outside on the west edge and 7.25 ns on the east edge
+  (45% and 65.25% of the period, the metal revision's shares), and the register port against
+  its unchanged 16 ns.
+* Take the netlist, SPEF, Liberty models (written at 11.111 ns) and SDC from
+  ``build/views/fast``, and the GDS from ``build/flow_fast/final.gds``. The abstract LEF has
+  the metal revision's size, pins and obstructions (``make views_fast`` checks it against
+  the low-power revision's, which the metal revision keeps), and the pin order is the same.
+* Follow the scan chains of the new layout: eight ``clk`` chains of 1,397 to 1,398 flops and
+  the ``clk_reg`` chain of 58, stitched anew, so the flop order differs from the metal
+  revision's.
+
+The insertion delay is 3.381 ns at ss (mean 3.171 ns) and 1.246 ns at ff, within the 3.5 ns
+that the neighbours assume, and the port registers lie within 0.174 ns of the mean arrival
+at ss. Power on the workload at tt is 88.9 mW at 90 MHz (49.8 mW of it in the SRAMs, 40 mW
+of that assumed), against 80.9 mW for the metal revision at 75 MHz. The grade has 24 whole
+spare sets (264 cells) for later metal fixes, placed by the low-power revision's rules in two
+staggered rows across the band; legalization around the new placement puts 93 of the 264
+cells at the low-power revision's coordinates and the rest within 10 um of them. Run
+fast-signoff gives these figures (``runs/fast_grade.rst``).
+
 What differs between the revisions
 ==================================
 
@@ -423,10 +459,11 @@ each revision.
 Hand-off views
 ==============
 
-``make views`` (and ``make views_final``, ``make views_eco``, ``make views_lp`` and
-``make views_metal``) builds each revision's views from its routed layout into
-``build/views/base``, ``build/views/final``, ``build/views/eco``, ``build/views/low_power``
-and ``build/views/metal``; ``make signoff`` builds all five.
+``make views`` (and ``make views_final``, ``make views_eco``, ``make views_lp``,
+``make views_metal`` and ``make views_fast``) builds each revision's views from its routed
+layout into ``build/views/base``, ``build/views/final``, ``build/views/eco``,
+``build/views/low_power``, ``build/views/metal`` and ``build/views/fast``; ``make signoff``
+builds all six.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +490,8 @@ and ``build/views/metal``; ``make signoff`` builds all five.
    * - ``build/flow/final.gds``
      - The merged layout with the SRAM macros (``build/flow_final`` for the final revision,
        ``build/flow_eco`` for the ECO revision, ``build/flow_lp`` for the low-power
-       revision, ``build/flow_metal`` for the metal revision).
+       revision, ``build/flow_metal`` for the metal revision, ``build/flow_fast`` for the fast
+       grade).
 
 A script of the project compares the two revisions' layouts (every pin's name, layer,
 coordinates and side, every SRAM's name, place and orientation, the die and the core) and

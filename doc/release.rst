@@ -1,5 +1,5 @@
 ================================
-Romansh-VSE releases 1.0 to 1.3
+Romansh-VSE releases 1.0 to 1.4
 ================================
 
 Release 1.0 is commit cd83e3e of this repository; the commits after it change only the
@@ -7,6 +7,13 @@ run records, the documents and the tools notes, which no build step reads. It ho
 ``romansh_vse`` in one outline: the base revision, which flags holes for the inpainter
 downstream, and the final revision, which also fills runs of up to 32 holes. Both share
 every pin, SRAM macro, the die (2,746.20 x 1,275.68 um) and the core.
+
+.. image:: layout.png
+
+The picture is the routed final revision of run route-a4, drawn by ``flow/picture.tcl``: the
+left view's SRAMs north and the right view's south, each row with one macro turned on its
+side at opposite ends, the logic band between them, video inputs west and outputs east, the
+register port north and the clock, reset and scan pins south.
 
 Contents
 ========
@@ -328,3 +335,83 @@ Open items
   against 3.5 ns) and utilization, one flop a spare set, the four mutant survivors argued, the
   equality from a reset only, the macro's 1 ns read-data drop untimed, and the limits of
   release 1.0.
+
+
+Release 1.4
+===========
+
+Release 1.4 adds the fast grade, ``romansh_vse_fast``: the metal revision's function with
+``clk`` at 11.111 ns (90 MHz), laid out again from RTL in the same outline with every pin and
+SRAM in place, so that it drops into the chip in place of the metal revision. Releases 1.0 to
+1.3 stay as they are: their RTL, patches, bench and layout settings build the same databases
+as before.
+
+.. image:: fast_layout.png
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - RTL
+     - ``rtl_fast/``, listed by ``designs/romansh_vse_fast.json``: the metal revision's
+       register file, revision byte and top level as ordinary RTL, and the blender's and the
+       boundary unit's depth tests restructured as compares against sums in 9 bits
+   * - Constraints
+     - ``constraints/fast/``: ``clk`` at 11.111 ns, the video budgets at 5.0 and 7.25 ns and the
+       crossings bounded by 11.111 ns, with the derates, environment, register port and scan
+       budgets of every revision. The flow, synthesis, views and sign-off read the folder from
+       ``SDC_DIR``, whose default is unchanged
+   * - Layout
+     - ``flow/settings_fast.tcl``: the low-power revision's spare cells and sparse gates, the
+       stall bit's flop in the east region (``flow/global_place.tcl`` takes single registers
+       by name) and five repair rounds of the routed layout
+   * - Sign-off
+     - ``signoff/romansh_vse_fast.toml`` with the locked limits of the fast grade and the
+       common settings, whose mode constraints now come from ``$constraints``;
+       ``signoff/romansh_vse_fast_at_75.toml`` runs the coverage, mutant and netlist checks
+       with the bench at 13.333 ns; ``signoff/romansh_vse_fast_baseline.toml`` times the metal
+       layout at the fast limits
+   * - Checks
+     - ``make compare_fast`` (every port against the metal revision at 11.111 ns, with the
+       output latency) and its bad input, ``make equiv_fast_metal`` (the fast RTL proved equal
+       to the metal netlist) and its bad input, ``scripts/path_classes.tcl``, the utilization
+       check compared unrounded, and the port registers' arrivals in the clock latency check
+
+Rebuilding
+----------
+
+``make signoff`` builds and signs off all six configurations (base, final, ECO, low-power,
+metal and fast), runs the fast grade's stand-in checks at 13.333 ns, then the own checks, the
+four cycle comparisons and the views of each. ``signoff run signoff/romansh_vse_fast.toml
+--release`` judges the fast grade's release bars.
+
+Status
+------
+
+RELEASE14STATUS
+
+Open items
+----------
+
+* The locked bench's sweep of a core reset during an access counts 24 core cycles in eight
+  ``clk_reg`` cycles, as at 13.333 ns, and fails one item at 11.111 ns on the fast and the
+  metal RTL alike. The item and the coverage, mutant and netlist checks that need every run
+  to pass stand in ``signoff/pending``; the same checks at 13.333 ns pass. The fast grade is
+  therefore SIGNOFF OPEN, not PASS, and its ``--release`` run is not passed.
+* The bench does not play the fast grade's minimum core reset of 18 cycles; it holds 16.
+* The thinnest setup margins are the disparity multiply (+0.201 ns) and the blender's weight
+  multiply (+0.302 ns), which stay one stage each; their slack moved by up to 0.9 ns between
+  layouts with placement alone. The reserve for the blender (a weight recoded a frame ahead)
+  was not built.
+* Utilization is 47.983 % against 48 %, 134 um2 from the limit, so a change that adds a
+  register costs spare sets.
+* The power of 88.9 mW leaves 3.9 mW to the goal of 92.8 mW, and the logic's 39.2 mW is
+  1.6 mW under the 40.8 mW that the low-power goal scales to.
+* The open items of release 1.3 that concern the function (the four mutant survivors argued,
+  equality from a reset only, the macro's 1 ns read-data drop untimed, the bench gaps on bit
+  7) hold for the fast grade too.

@@ -125,6 +125,8 @@ The layout picture ``doc/eco_patch.png`` shows the band from the register file t
 filler, with the patch's cells highlighted: the register unit beside ``u_regs`` and the
 filler unit beside the run counter, with single registers beside their clock leaves.
 
+.. image:: ../doc/eco_patch.png
+
 Open
 ----
 

@@ -8,6 +8,12 @@ whole sign-off with ``--record`` of the layout that ``make layout_metal`` built 
 4b52eb0, which is run metal-c's. The runs before it are trials of the patch stage while its scripts were
 written, on the same start and patched netlist, and are listed in ``runs/runs.csv``.
 
+
+.. image:: ../doc/metal_patch.png
+
+The picture is drawn by ``flow/metal_picture.tcl`` from run metal-c: the patch's 73 routed
+nets in yellow over the band between the register file (left) and the output unit (right),
+the clear run along the upper spare row and the read-back run along the lower one.
 Result
 ------
 

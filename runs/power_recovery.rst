@@ -8,6 +8,11 @@ lp-b's; run power-base is the ECO revision's power before any change (*Power of 
 revision before the power recovery*). Both power tables come from ``scripts/power_table.py``
 on sign-off's ``power/instances.tsv``, on the same workload at ``tt_025C_1v80``.
 
+.. image:: ../doc/low_power_spares.png
+
+The picture is drawn by ``flow/spares_picture.tcl`` from the low-power revision of run
+lp-signoff, with its 24 spare sets highlighted in two staggered rows across the band.
+
 Result
 ------
 

@@ -31,3 +31,9 @@ metal-b,67e5398,metal patch stage with the clear run ending on inverters,0.562,,
 metal-c,6169f3e,metal patch stage with clock nets held,0.562,,0.088,,0,447589,"stage figures; 25 spare cells in 13 sets, 73 nets routed on met1 to met3, no router, slew, load or antenna violation"
 metal-signoff,4b52eb0,whole sign-off of the metal revision with --record,0.633,0,0.075,none short,0,447589,"SIGNOFF PASS (30 items); 0 cells added, removed, moved, resized; 73 nets rerouted; via3 to met5 and base layers kept; 80.94 mW, logic 32.74 mW; own checks pass, insertion 3.413 ns at ss"
 release-1.3,18f7de4,make signoff from a clean checkout and --release on the metal configuration,0.633,0,0.075,none short,0,447589,"base, final, ECO, low-power and metal SIGNOFF PASS (30, 30, 31, 30, 31 items), own checks, GDS comparison below mcon, cycle comparisons and views pass, --release SIGNOFF PASS on the metal revision; 83 min; layouts equal to route-a4, route-a4-final, eco-fill, lp-signoff and metal-c; CI 20 min 29 s on b4e0b56 and 19 min 35 s on cff9d08"
+fast-baseline,b2a0e6c,timing of the routed metal layout at the fast limits,-1.589,-31.55,0.075,,,447589,"make fast_baseline: 63 of 23,409 endpoints miss at 11.111 ns; stall to slot gates -1.588, disparity -1.319, hole counters -1.303, blender -0.906, window -0.344, boundary -0.252; record runs/fast_baseline.rst"
+fast-t0,b2a0e6c,routed fast layout with the metal function written in; slack and electrical,0.327,0,0.067,none,,,"unchanged RTL at 11.111 ns: placement +0.27 by the flow's estimate; netlist after scan with spares 380,214 um2 (48.007 %, over the limit)"
+fast-t1,54f048e,routed fast layout of a draft RTL (counters with an enable and restructured compares); slack and electrical,0.453,0,0.060,none,,,"not committed: the counters cost 425 um2 and the compares saved 189 um2 (two more syntheses), so the counter change was dropped"
+fast-t2,ebdaf19,routed fast layout with the compares and the stall bit's flop in the east region; slack and electrical,0.201,0,0.084,none,,,"FAIL electrical: load_slew5436/A and ANTENNA_88/DIODE at 3.741 ns (limit 1.5), a rebuffered net of the third repair round routed with a detour"
+fast-t3,1f59fd8,routed fast layout with five repair rounds; slack and electrical,0.201,0,0.084,none,,,"electrical passes; the fourth round cleared the net; the layout of fast-signoff"
+fast-s1,1f59fd8,whole sign-off of fast-t3 with --record,0.201,0,0.084,none short,0,450890,"SIGNOFF FAIL: coverage, mutants and gatesim could not run past the bench item open at 11.111 ns, before their pending rows; every layout, timing and logic check passed; 88.947 mW"

@@ -47,6 +47,22 @@ romansh_vse-final,setup_slack_ns,0.65386
 romansh_vse-final,synth_cells,21650
 romansh_vse-final,timed_endpoints,46364
 romansh_vse-final,wire_length_um,2.11728e+06
+romansh_vse_fast,bench_cycles,21234
+romansh_vse_fast,bench_out_pixels_per_cycle,1
+romansh_vse_fast,cell_area_um2,450886
+romansh_vse_fast,core_area_um2,3.41814e+06
+romansh_vse_fast,die_area_um2,3.50327e+06
+romansh_vse_fast,die_aspect,2.15273
+romansh_vse_fast,excepted_endpoints,792
+romansh_vse_fast,exceptions,8
+romansh_vse_fast,hold_slack_ns,0.084315
+romansh_vse_fast,max_delays_ns,11.111
+romansh_vse_fast,period_ns,11.111
+romansh_vse_fast,power_mw,88.9475
+romansh_vse_fast,setup_slack_ns,0.201394
+romansh_vse_fast,synth_cells,22341
+romansh_vse_fast,timed_endpoints,46956
+romansh_vse_fast,wire_length_um,2.08314e+06
 romansh_vse_low_power,bench_cycles,21193
 romansh_vse_low_power,bench_out_pixels_per_cycle,1
 romansh_vse_low_power,cell_area_um2,447589
