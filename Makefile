@@ -669,11 +669,15 @@ utilization_bad: $(NETLIST) $(LAYOUT_DEF)
 	  --spares > $(OWN)/utilization_spares_bad.log 2>&1; then \
 	  echo "utilization passed a layout without the spare cells it was asked to count"; exit 1; fi
 	grep -q '^FAIL outline and utilization: --spares needs the final netlist and spare cells' $(OWN)/utilization_spares_bad.log
-	if python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) --base-limit 0.435 \
-	  > $(OWN)/utilization_edge_bad.log 2>&1; then \
-	  echo "utilization passed the base netlist over a limit of 43.5 % by less than 0.05 points"; exit 1; fi
-	grep -q '^FAIL base utilization: 43.5[0-4][0-9] %' $(OWN)/utilization_edge_bad.log
-	@echo "utilization fails on the small outline, on missing spare cells and on a limit missed by a rounding, as it should"
+	python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) > $(OWN)/utilization_edge.log 2>&1 || true
+	measured=$$(sed -n 's/^[A-Z]* base utilization: \([0-9.]*\) %.*/\1/p' $(OWN)/utilization_edge.log); \
+	  test -n "$$measured" || { echo "no base utilization in $(OWN)/utilization_edge.log"; exit 1; }; \
+	  limit=$$(python3 -c "print(round($$measured / 100 - 0.0004, 6))"); \
+	  if python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) --base-limit $$limit \
+	    > $(OWN)/utilization_edge_bad.log 2>&1; then \
+	    echo "utilization passed the base netlist over its limit by 0.04 points"; exit 1; fi; \
+	  grep -q "^FAIL base utilization: $$measured %" $(OWN)/utilization_edge_bad.log
+	@echo "utilization fails on the small outline, on missing spare cells and on a limit missed by 0.04 points, as it should"
 
 compare_revisions_bad:
 	@mkdir -p $(OWN)

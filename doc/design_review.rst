@@ -407,8 +407,8 @@ over all 2^24 pairs of depths and thresholds.
        change was dropped because it costs 425 um2; the two compare changes save 189 um2.
        The section gives the limit in um2 and each change's area.
      - ``make own_checks_fast`` (utilization with the spare sets), and
-       ``make utilization_bad``, which fails on the base netlist against a limit of 43.5%
-       that it misses by 0.04 points.
+       ``make utilization_bad``, which fails on the base netlist against a limit 0.04 points
+       under its measured utilization.
    * - F2
      - The metal revision's table (+0.690 ns on ``out_ready`` to ``status[7]``, +2.019 ns into
        it from ``hold_addr``) predicts -0.082 ns and -0.203 ns at the fast limits, where the

@@ -347,8 +347,8 @@ def compare_run(run, traces, names, expectations, limit):
         if length_a != length_b:
             differences.add(clock, min(length_a, length_b), "-", "run length", f"{length_a} cycles",
                             f"{length_b} cycles")
-    firsts = [first_output(streams["c"], port_names(headers_a["c"])) for streams in (streams_a, streams_b)]
-    return differences, reads, expected_cycles, len(streams_a["c"]), len(streams_a["r"]), firsts
+    first_valid = [first_output(streams["c"], port_names(headers_a["c"])) for streams in (streams_a, streams_b)]
+    return differences, reads, expected_cycles, len(streams_a["c"]), len(streams_a["r"]), first_valid
 
 
 def report_expected(label, folder, suffix, expectations, reads, expected_cycles):
@@ -462,7 +462,7 @@ def main():
 
         seconds = time.monotonic() - run_started
         parts = []
-        for where, differences, reads, expected_cycles, core_cycles, reg_cycles, firsts in results:
+        for where, differences, reads, expected_cycles, core_cycles, reg_cycles, first_valid in results:
             for line in differences.shown:
                 print(line)
             report_expected(f"{run}{where}", folder, where.replace(" ", "_"), args.expect_read, reads,
@@ -478,13 +478,13 @@ def main():
                 parts.append(f"{lead}{core_cycles} clk and {reg_cycles} clk_reg cycles alike{but}")
             # The output's latency: where the streams are alike cycle by cycle, the first pixel
             # leaves in the same cycle and nothing is added.
-            if firsts[0] is None or firsts[1] is None:
-                none = " and ".join(name for name, first in zip(names, firsts) if first is None)
+            if first_valid[0] is None or first_valid[1] is None:
+                none = " and ".join(name for name, first in zip(names, first_valid) if first is None)
                 parts.append(f"{lead}no out_valid in {none}")
             else:
-                added = firsts[0] - firsts[1]
-                parts.append(f"{lead}first out_valid at clk cycle {firsts[0]} in {names[0]} and {firsts[1]} in "
-                             f"{names[1]}, {added} cycles of latency added")
+                added = first_valid[0] - first_valid[1]
+                parts.append(f"{lead}first out_valid at clk cycle {first_valid[0]} in {names[0]} and "
+                             f"{first_valid[1]} in {names[1]}, {added} cycles of latency added")
 
         bench_text = ", ".join(f"{name} {verdict}" for name, verdict in zip(names, verdicts))
         alike = not any(result[1].count for result in results)
