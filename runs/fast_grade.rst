@@ -3,10 +3,20 @@ Fast grade closure
 
 The fast grade is the metal revision's function at a 90 MHz core clock, laid out again from
 RTL in the base revision's outline (*Romansh-VSE specification*, section "Fast grade"). Run
-fast-signoff is the whole sign-off with ``--record`` of the layout that ``make layout_fast``
-builds from the commit that adds this record; its layout is run fast-t3's. The runs before it
-are listed below and in ``runs/runs.csv``. Every figure is at ss_100C_1v60 with sign-off's
-extraction unless a corner is named.
+fast-signoff is the whole sign-off of the layout that ``make layout_fast`` builds at commit
+1a152e9, which is run fast-t3's; run fast-s1 on the same layout wrote the figures into
+``runs/signoff.csv`` with ``--record``, and fast-signoff compared 18 of 18 with them. The runs
+before it are listed below and in ``runs/runs.csv``. Every figure is at ss_100C_1v60 with
+sign-off's extraction unless a corner is named.
+
+Sign-off's verdict on fast-signoff::
+
+    SIGNOFF OPEN romansh_vse_fast (not signed off): 26 passed; open: bench, coverage, mutants,
+      gatesim; not applicable: frozen, rebuilt, levels, faults
+
+Every layout, timing, logic, power and goal check passed. The four open checks are the one
+bench item that the locked testbench fails at 11.111 ns on the fast and the metal RTL alike,
+and the three checks that need every bench run to pass (section "Function" below).
 
 .. image:: ../doc/fast_layout.png
 
@@ -42,6 +52,10 @@ fast-t2
 fast-t3
     Two more repair rounds for the fast grade (``eco_rounds`` 5). The fourth round cleared
     the net, and slack and electrical passed: setup +0.201 ns, hold +0.084 ns.
+fast-s1
+    The whole sign-off of fast-t3 with ``--record``, at commit 1f59fd8. It failed on
+    coverage, mutants and gatesim, which could not run past the open bench item before their
+    own rows stood in ``signoff/pending``; every other check passed.
 
 Path classes
 ------------
@@ -102,7 +116,7 @@ Path classes
      - +4.162 ns
      - left view, bank 3
 
-Sign-off's own items on fast-t3 (run fast-signoff)::
+Sign-off's own items on fast-t3 (run fast-signoff, commit 1a152e9)::
 
     slack setup/func/ss_100C_1v60 0.20139 ns (at least 0),
       u_right_view.u_memory.stored_word[21]$_DFF_P_/Q to u_right_view.u_disparity.scaled[8]$_DFF_P_/D

@@ -37,3 +37,4 @@ fast-t1,54f048e,routed fast layout of a draft RTL (counters with an enable and r
 fast-t2,ebdaf19,routed fast layout with the compares and the stall bit's flop in the east region; slack and electrical,0.201,0,0.084,none,,,"FAIL electrical: load_slew5436/A and ANTENNA_88/DIODE at 3.741 ns (limit 1.5), a rebuffered net of the third repair round routed with a detour"
 fast-t3,1f59fd8,routed fast layout with five repair rounds; slack and electrical,0.201,0,0.084,none,,,"electrical passes; the fourth round cleared the net; the layout of fast-signoff"
 fast-s1,1f59fd8,whole sign-off of fast-t3 with --record,0.201,0,0.084,none short,0,450890,"SIGNOFF FAIL: coverage, mutants and gatesim could not run past the bench item open at 11.111 ns, before their pending rows; every layout, timing and logic check passed; 88.947 mW"
+fast-signoff,1a152e9,whole sign-off of fast-t3,0.201,0,0.084,none short,0,450890,"SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim, the locked bench's core-reset sweep at 11.111 ns); record 18 of 18; 88.947 mW, logic 39.16 mW; IR 0.050 %; own checks pass, insertion 3.381 ns at ss; stand-in at 13.333 ns: bench 16/16, coverage 99.1/99.3 %, mutants 29/30 and 17/20, gatesim 24/24"

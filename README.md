@@ -17,14 +17,14 @@ logic band between them, video inputs west and outputs east.
 ## Status
 
 Release 1.4 adds the fast grade, `romansh_vse_fast`, laid out from RTL at 11.111 ns in the
-same outline. Run fast-signoff (commit FASTSIGNOFF) passes every sign-off check that the
-locked testbench lets run at 90 MHz, with +0.201 ns of setup slack, +0.084 ns of hold, 88.9 mW
+same outline. Run fast-signoff (commit 1a152e9) passes every sign-off check that the
+locked testbench lets run at 90 MHz (26 items), with +0.201 ns of setup slack, +0.084 ns of hold, 88.9 mW
 against 92.8 mW and 47.983% utilization, and gives SIGNOFF OPEN: the locked bench's core-reset
 sweep assumes the 75 MHz clock ratio and fails one item at 11.111 ns, on the metal RTL too, so
 that item and the coverage, mutant and netlist checks that need every run to pass stand in
 `signoff/pending`, with the same checks at 13.333 ns standing in (all pass). The fast RTL is
 proved equal to the metal revision and matches it at every port in every cycle of every bench
-run. RELEASESTATUS The record is [runs/fast_grade.rst](runs/fast_grade.rst).
+run. The release run of 1.4 is still to come. The record is [runs/fast_grade.rst](runs/fast_grade.rst).
 
 Earlier releases, each in [doc/release.rst](doc/release.rst):
 
@@ -57,7 +57,7 @@ Earlier releases, each in [doc/release.rst](doc/release.rst):
 
 The figures come from the whole sign-off runs route-a4 (base and final, commit 6524956),
 eco-fill, lp-signoff (commit 6216d1c), metal-signoff (commit 4b52eb0) and fast-signoff
-(commit FASTSIGNOFF), with the project's own checks on the same layouts. Runs are listed in
+(commit 1a152e9), with the project's own checks on the same layouts. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each in `runs/`, and the sign-off figures of
 every revision are in `runs/signoff.csv`. Timing through the SRAMs rests on their
 typical-only view and is an estimate.
