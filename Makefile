@@ -497,11 +497,12 @@ mutants_eco: eco_src
 # The fast grade's flow to placement, with its floorplan check, early sign-off and placed
 # equivalence, takes the place of the low-power revision's. The metal revision adds its bench,
 # mutants and cycle comparison; its patch stage needs the routed low-power layout, which only
-# make signoff builds.
-ci: lint lint_lp lint_metal lint_fast bench mutants bench_eco mutants_eco bench_lp mutants_lp bench_metal \
-    mutants_metal bench_fast mutants_fast block_delay block_delay_bad compare_lp compare_bad compare_metal \
-    compare_metal_bad compare_fast compare_fast_bad synth check_layout_fast check_layout_bad own_checks_bad_fast \
-    equiv_placed_fast early_fast
+# make signoff builds. The ECO and low-power revisions' bench and mutant runs are left to their
+# whole sign-off in make signoff: their RTL and benches are those of releases 1.1 and 1.2, and
+# the cycle comparisons still play both on every run.
+ci: lint lint_lp lint_metal lint_fast bench mutants bench_metal mutants_metal bench_fast mutants_fast \
+    block_delay block_delay_bad compare_lp compare_bad compare_metal compare_metal_bad compare_fast \
+    compare_fast_bad synth check_layout_fast check_layout_bad own_checks_bad_fast equiv_placed_fast early_fast
 
 check_layout_lp: placed_lp
 	$(MAKE) check_layout $(LP_LAYOUT)

@@ -85,16 +85,18 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lint of the low-power, metal and fast RTL, the bench with mutants and coverage
-through `signoff` for the base, ECO, low-power and metal revisions, the fast grade's bench at
+through `signoff` for the base and metal revisions, the fast grade's bench at
 11.111 ns and its coverage and mutants at 13.333 ns, the block delay's check against a shift
 register, the cycle comparisons (low-power against ECO, metal against low-power, fast against
 metal at 11.111 ns) over every bench run, each with its bad input, the base synthesis, the
 fast grade's flow through placement with the floorplan check, the project's own checks on
 their bad inputs, the equivalence of the fast grade's placed netlist, and its early sign-off
-on the placed DEF. CI leaves to `make signoff` what needs a routed layout: the routed
+on the placed DEF. CI leaves to `make signoff` what needs a routed layout (the routed
 revisions themselves, the metal patch stage, every whole sign-off, the fast grade's netlist
 runs, the own checks of the routed layouts, the GDS comparison below mcon and its bad input,
-and the views.
+and the views) and the bench and mutant runs of the ECO and low-power revisions, whose RTL and
+benches are those of releases 1.1 and 1.2 and which the cycle comparisons still play on every
+run.
 
 `make signoff` builds the six configurations (base, final, ECO, low-power, metal and fast)
 from a clean checkout to their routed layouts, runs one whole sign-off on each and the fast
