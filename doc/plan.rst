@@ -1411,8 +1411,9 @@ Where 75 MHz stops
 ------------------
 
 The routed metal revision timed against the fast grade's limits misses setup at ss by
-1.588 ns on 63 endpoints (run fast-baseline, run record "Where 75 MHz stops"). Hold, the electrical limits, shift and the crossings pass. The misses fall into
-seven classes:
+1.588 ns on 63 endpoints (run fast-baseline, run record "Where 75 MHz stops"). Hold, the
+electrical limits, shift and the crossings pass. The misses fall into seven classes, counted
+by the project's path script on sign-off's extraction:
 
 ======================================= ======== ========== ====== ==================================
 Class                                   Failing  Worst      Levels Cause
@@ -1423,12 +1424,13 @@ Hole counters                           13       -1.303 ns  40     event as a 32
 Blender                                 31       -0.906 ns  23     11 x 9 multiply, gap compare
 Warp window emit                        3        -0.344 ns  11     66-way select by the step count
 Boundary marks                          2        -0.252 ns  16     gap compare
-Scan output in the functional mode      1        -0.177 ns  9      chain end 1 mm from its pin
+Scan output in the functional mode      1        -0.177 ns  9      chain end far from its pin
 ======================================= ======== ========== ====== ==================================
 
-The east ports (+0.049 ns on ``out_ready``, +0.009 ns on ``out_valid``) and the crossing
-bound (+0.025 ns, on the metal patch's spare flop at the output unit) pass with almost
-nothing.
+Sign-off judges the scan output in an item of its own and passes it with +0.027 ns, so its
+miss is the script's. The east ports (+0.049 ns on ``out_ready``, +0.009 ns on
+``out_valid``) and the crossing bound (+0.025 ns, on the metal patch's spare flop at the
+output unit) pass with almost nothing.
 
 To tell sizing from structure, the fast RTL without any of the changes below (the metal
 function written in, run fast-t0) went through the whole flow at 11.111 ns. Its placement
