@@ -428,8 +428,10 @@ The chip must do the following to use it.
   its unchanged 16 ns.
 * Take the netlist, SPEF, Liberty models (written at 11.111 ns) and SDC from
   ``build/views/fast``, and the GDS from ``build/flow_fast/final.gds``. The abstract LEF has
-  the metal revision's size, pins and obstructions (``make views_fast`` checks it against
-  the low-power revision's, which the metal revision keeps), and the pin order is the same.
+  the metal revision's size and all 189 pins (``make views_fast`` checks it against the
+  low-power revision's, which the metal revision keeps), and the pin order is the same. Its
+  obstructions on met1 to met4 follow its own routed wires and differ from the metal
+  revision's (those on met5 are equal), so the chip's router must read the new abstract.
 * Follow the scan chains of the new layout: eight ``clk`` chains of 1,397 to 1,398 flops and
   the ``clk_reg`` chain of 58, stitched anew, so the flop order differs from the metal
   revision's.

@@ -393,7 +393,18 @@ four cycle comparisons and the views of each. ``signoff run signoff/romansh_vse_
 Status
 ------
 
-RELEASE14STATUS
+The fast grade is laid out and meets every layout, timing, logic, power and goal check, but
+it is not signed off: the locked testbench fails one item at its clock. Release 1.4 is commit
+066624f. ``make signoff`` from a clean checkout of it took 111 minutes and exited 0, with
+SIGNOFF PASS on the base, final, ECO, low-power and metal configurations (30, 30, 31, 30 and
+31 items) and SIGNOFF OPEN on the fast grade (26 passed; bench, coverage, mutants and gatesim
+open). The stand-in checks at 13.333 ns, every own check, the GDS comparison below mcon (and
+its failure on a moved flop), the four cycle comparisons and every view check passed, and all
+six layouts came out byte-equal to the working build's, the five earlier ones to release
+1.3's. ``signoff run signoff/romansh_vse_fast.toml --release`` gave SIGNOFF FAIL on the four
+open checks (record ``runs/release_1_4.rst``). The closure runs are in
+``runs/fast_grade.rst``. The commits after 066624f change only the records and the
+documents.
 
 Open items
 ----------

@@ -24,7 +24,10 @@ sweep assumes the 75 MHz clock ratio and fails one item at 11.111 ns, on the met
 that item and the coverage, mutant and netlist checks that need every run to pass stand in
 `signoff/pending`, with the same checks at 13.333 ns standing in (all pass). The fast RTL is
 proved equal to the metal revision and matches it at every port in every cycle of every bench
-run. The release run of 1.4 is still to come. The record is [runs/fast_grade.rst](runs/fast_grade.rst).
+run. This is release 1.4 (commit 066624f): `make signoff` from a clean checkout gave
+SIGNOFF PASS on the five earlier configurations, byte-equal layouts, and SIGNOFF OPEN on the fast
+grade, whose `--release` run fails on the open items (records
+[runs/fast_grade.rst](runs/fast_grade.rst) and `runs/release_1_4.rst`).
 
 Earlier releases, each in [doc/release.rst](doc/release.rst):
 
