@@ -9,7 +9,7 @@ register or resource. The function behind the pixels (warping, blending, the lin
 and the step control) is given in *Romansh-VSE specification*.
 
 The fast grade runs ``clk`` at 11.111 ns (90 MHz) and is the metal revision at every port and
-register in every cycle. Where this document names the metal revision, the fast grade is
+register in every cycle from a reset. Where this document names the metal revision, the fast grade is
 meant too. Its own figures are the video budgets below and the core reset's length.
 
 
