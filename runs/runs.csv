@@ -38,4 +38,4 @@ fast-t2,ebdaf19,routed fast layout with the compares and the stall bit's flop in
 fast-t3,1f59fd8,routed fast layout with five repair rounds; slack and electrical,0.201,0,0.084,none,,,"electrical passes; the fourth round cleared the net; the layout of fast-signoff"
 fast-s1,1f59fd8,whole sign-off of fast-t3 with --record,0.201,0,0.084,none short,0,450890,"SIGNOFF FAIL: coverage, mutants and gatesim could not run past the bench item open at 11.111 ns, before their pending rows; every layout, timing and logic check passed; 88.947 mW"
 fast-signoff,1a152e9,whole sign-off of fast-t3,0.201,0,0.084,none short,0,450890,"SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim, the locked bench's core-reset sweep at 11.111 ns); record 18 of 18; 88.947 mW, logic 39.16 mW; IR 0.050 %; own checks pass, insertion 3.381 ns at ss; stand-in at 13.333 ns: bench 16/16, coverage 99.1/99.3 %, mutants 29/30 and 17/20, gatesim 24/24"
-release-1.4,066624f,make signoff from a clean checkout and --release on the fast configuration,0.201,0,0.084,none short,0,450890,"base, final, ECO, low-power and metal SIGNOFF PASS (30, 30, 31, 30, 31 items), fast SIGNOFF OPEN (26 passed; bench, coverage, mutants, gatesim open); stand-in at 13.333 ns, own checks, GDS comparison, four cycle comparisons and views pass; 111 min, exit 0; all six DEFs byte-equal, the earlier five to release 1.3's; --release on the fast configuration SIGNOFF FAIL on the open checks; CI 28 min 9 s on d90ac32 and 19 min 36 s on 2d7a6e4"
+release-1.4,066624f,make signoff from a clean checkout and --release on the fast configuration,0.201,0,0.084,none short,0,450890,"base, final, ECO, low-power and metal SIGNOFF PASS (30, 30, 31, 30, 31 items), fast SIGNOFF OPEN (26 passed; bench, coverage, mutants, gatesim open); stand-in at 13.333 ns, own checks, GDS comparison, four cycle comparisons and views pass; 111 min, exit 0; all six DEFs byte-equal, the earlier five to release 1.3's; --release on the fast configuration SIGNOFF FAIL on the open checks; CI 28 min 9 s on d90ac32, 19 min 36 s on 2d7a6e4 and 19 min 4 s on 851cdaa"
