@@ -1,6 +1,6 @@
 --- a/tests/tb/romansh_vse_tb.sv
 +++ b/tests/tb/romansh_vse_tb.sv
-@@ -22,12 +22,13 @@
+@@ -21,12 +21,13 @@
    localparam logic [7:0] BOUNDARY_THRESHOLD = 8'h05;
    localparam logic [7:0] BLEND_THRESHOLD    = 8'h06;
    localparam logic [7:0] DROP_ROWS          = 8'h07;
@@ -16,7 +16,7 @@
  
    // Monitor modes
    localparam int DISCARD = 0;
-@@ -415,6 +416,7 @@
+@@ -417,6 +418,7 @@
    logic [22:0] captured [MAX_WORDS];
    int          captured_count = 0;
    bit          stalled_before = 1'b0;
@@ -24,7 +24,7 @@
    logic [22:0] stalled_word   = '0;
  
    function automatic string pixel_text(logic [22:0] word);
-@@ -456,6 +458,7 @@
+@@ -458,6 +460,7 @@
      end
      if (word[22]) begin
        frames_out++;
@@ -32,7 +32,7 @@
        eof_released = 1'b0;
      end
      received++;
-@@ -741,6 +744,7 @@
+@@ -743,6 +746,7 @@
      first_output = -1;
      last_output = -1;
      eof_released = 1'b0;
@@ -40,7 +40,7 @@
    endtask
  
    task automatic apply_settings(input int frame, input bit at_once = 1'b0);
-@@ -1325,6 +1329,7 @@
+@@ -1327,6 +1331,7 @@
        end
      join
      write_register(DROP_ROWS, 32'h2AA);
@@ -48,7 +48,7 @@
      if (both) begin
        @(negedge clk_reg);
        rst_reg_n = 1'b0;
-@@ -1355,6 +1360,7 @@
+@@ -1357,6 +1362,7 @@
      expect_register(HOLE_COUNT, 32'h0, "after a reset in mid-traffic");
      expect_register(DROP_COUNT, 32'h0, "after a reset in mid-traffic");
      expect_register(DROP_ROWS, 32'd360, "after a reset in mid-traffic");
@@ -56,7 +56,7 @@
      play_loaded(1'b0);
    endtask
  
-@@ -1404,6 +1410,7 @@
+@@ -1406,6 +1412,7 @@
        reset_delay = mode == HOLD && offset > 0 ? offset : 0;
      end
      write_register(DROP_ROWS, 32'h2AA);
@@ -64,7 +64,7 @@
      since = cycle;
      if (mode == SKEW) begin
        while (!(sent[0] == resume[0] && sent[1] == resume[1]) && !stuck(since))
-@@ -1442,6 +1449,7 @@
+@@ -1444,6 +1451,7 @@
      expect_register(STATUS, 32'h0, "after a reset at a frame end");
      expect_register(FRAME_COUNT, 32'h0, "after a reset at a frame end");
      expect_register(DROP_ROWS, 32'd360, "after a reset at a frame end");
@@ -72,7 +72,7 @@
      if (!load_case(rest_case)) begin
        fail($sformatf("case %s cannot be read", rest_case));
        return;
-@@ -1513,6 +1521,7 @@
+@@ -1515,6 +1523,7 @@
        BOUNDARY_THRESHOLD: return 32'h10;
        BLEND_THRESHOLD:    return 32'h20;
        DROP_ROWS:          return 32'd360;
@@ -80,7 +80,7 @@
        default:            return 32'h0;
      endcase
    endfunction
-@@ -1521,6 +1530,7 @@
+@@ -1523,6 +1532,7 @@
      case (address)
        LEFT_FACTOR, RIGHT_FACTOR, BLEND_WEIGHT, BOUNDARY_THRESHOLD, BLEND_THRESHOLD: return 32'hFF;
        DROP_ROWS: return 32'h3FF;
@@ -88,7 +88,7 @@
        default: return 32'h0;
      endcase
    endfunction
-@@ -1877,6 +1887,271 @@
+@@ -1903,6 +1913,271 @@
        fail("case reset_values cannot be read");
    endtask
  
@@ -360,7 +360,7 @@
    // Both resets are low from time zero for exactly their minimum lengths, and a read follows in
    // the first clk_reg cycle after the later one rises. From here on reg_rdata is defined.
    task automatic power_up();
-@@ -1919,6 +2194,7 @@
+@@ -1951,6 +2226,7 @@
        "commit":   run_commit();
        "core_reset": run_core_reset();
        "registers": run_registers();

@@ -1,6 +1,6 @@
 --- a/tests/tb/romansh_vse_tb.sv
 +++ b/tests/tb/romansh_vse_tb.sv
-@@ -28,7 +28,8 @@
+@@ -27,7 +27,8 @@
    localparam logic [7:0] HOLE_COUNT         = 8'h12;
    localparam logic [7:0] DROP_COUNT         = 8'h13;
    localparam logic [7:0] LAST_STAGING       = FILL_LIMIT;
@@ -10,7 +10,7 @@
  
    // Monitor modes
    localparam int DISCARD = 0;
-@@ -417,6 +418,12 @@
+@@ -419,6 +420,12 @@
    int          captured_count = 0;
    bit          stalled_before = 1'b0;
    int          eof_sent [$];
@@ -23,7 +23,7 @@
    logic [22:0] stalled_word   = '0;
  
    function automatic string pixel_text(logic [22:0] word);
-@@ -474,7 +481,24 @@
+@@ -476,7 +483,24 @@
      quiet = output_hold || output_burst_left > 0 || roll(2, output_gap);
      if (hold_before_eof && monitor_mode == CHECK && received < expected_count && expected_words[received][22] && !eof_released)
        quiet = 1'b1;
@@ -48,7 +48,7 @@
      word = {out_eof, out_eol, out_hole, out_c, out_y};
  
      // A pixel offered and not taken must stay until it is taken, unless a core reset intervenes.
-@@ -861,10 +885,12 @@
+@@ -863,10 +887,12 @@
      end
    endtask
  
@@ -63,7 +63,7 @@
      logic [31:0] frames_read;
      logic [31:0] holes_read;
      logic [31:0] dropped_read;
-@@ -884,20 +910,24 @@
+@@ -886,20 +912,24 @@
      read_register(DROP_COUNT, dropped_read);
      if (frames_read !== status_words[1])
        fail($sformatf("FRAME_COUNT 0x%08h, expected 0x%08h", frames_read, status_words[1]));
@@ -92,7 +92,7 @@
        expect_register(STATUS, 32'h0, "STATUS after clearing all bits");
      end
      $display("case %s: %0d of %0d pixels in %0d frames, %0d mismatches, status 0x%02h frames %0d holes %0d dropped %0d",
-@@ -933,20 +963,17 @@
+@@ -935,20 +965,17 @@
      gap_high = 0;
    endtask
  
@@ -117,7 +117,7 @@
          name = "";
        end
        else begin
-@@ -954,7 +981,14 @@
+@@ -956,7 +983,14 @@
        end
      end
      if (name.len() > 0)
@@ -133,7 +133,7 @@
      if (case_list.size() == 0)
        fail("no case to play");
    endtask
-@@ -2152,6 +2186,250 @@
+@@ -2178,6 +2212,250 @@
      core_reset_at_frame_end("limit_reset", "limit_reset_0", 0, FLOWING);
    endtask
  
@@ -384,7 +384,7 @@
    // Both resets are low from time zero for exactly their minimum lengths, and a read follows in
    // the first clk_reg cycle after the later one rises. From here on reg_rdata is defined.
    task automatic power_up();
-@@ -2174,7 +2452,9 @@
+@@ -2200,7 +2478,9 @@
        fail($sformatf("ID reads 0x%08h after power-up", data));
    endtask
  
@@ -394,7 +394,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("case_root=%s", case_root));
-@@ -2184,20 +2464,25 @@
+@@ -2216,20 +2496,25 @@
      $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
      power_up();
  

@@ -3,7 +3,6 @@ module romansh_vse_tb;
 
   localparam int  MAX_WORDS       = 1 << 17;
   localparam int  ROW             = 1280;
-  localparam int  CORE_RESET      = 16;
   localparam int  PORT_RESET      = 4;
   localparam real REG_PERIOD_NS   = 40.0;
   localparam real REG_PHASE_NS    = 7.3;
@@ -39,6 +38,9 @@ module romansh_vse_tb;
   string       test      = "workload";
   string       case_root = "tests/cases";
   int unsigned seed      = 1;
+
+  // Minimum core reset in clk cycles, worked out from period_ns at the start of the run
+  int          CORE_RESET;
 
   // Clocks
   logic clk     = 1'b0;
@@ -1157,7 +1159,7 @@ module romansh_vse_tb;
     current = 0;
     outcomes = "";
 
-    // The commit request rises 12 core cycles after the reference edge, the inputs after step cycles.
+    // The commit request rises four clk_reg cycles after the reference edge, the inputs after step clk cycles.
     for (int step = 0; step <= SWEEP_STEPS; step++) begin
       write_sweep_set(1 - current);
       @(negedge clk_reg);
@@ -1608,15 +1610,31 @@ module romansh_vse_tb;
     check_id("before an access under reset");
   endtask
 
-  // The request rises at the eighth clk_reg edge, about 24 core cycles after the start, and the
-  // core reset falls 24 + delay core cycles after the start.
-  localparam int CORE_START = 24;
+  // The request rises at the eighth clk_reg edge after the start. The core reset falls at the
+  // falling clk edge delay edges after the last one at or before the request. Edges are counted
+  // in time with the running clk's period, so delay means the same at every clock period.
+  realtime clk_fall   = 0.0;
+  realtime clk_period = 0.0;
+
+  always @(negedge clk) begin
+    clk_period = $realtime - clk_fall;
+    clk_fall = $realtime;
+  end
+
+  function automatic int edges_from(input realtime edge_time, input realtime request_time);
+    if (edge_time <= request_time + 0.0005)
+      return -int'($floor((request_time - edge_time + 0.0005) / clk_period));
+    return int'($ceil((edge_time - request_time - 0.0005) / clk_period));
+  endfunction
 
   task automatic access_under_core_reset(input bit write, input int delay, output logic [31:0] data,
                                          output int ack_cycle, output int reset_cycle, output bit reset_first);
     realtime request_time;
+    realtime request_due;
+    realtime reset_time;
     realtime release_time;
     @(negedge clk_reg);
+    request_due = $realtime + 8 * REG_PERIOD_NS;
     fork
       begin
         repeat (8) @(negedge clk_reg);
@@ -1625,7 +1643,10 @@ module romansh_vse_tb;
         ack_cycle = cycle;
       end
       begin
-        repeat (CORE_START + delay) @(negedge clk);
+        do
+          @(negedge clk);
+        while (edges_from($realtime, request_due) < delay);
+        reset_time = $realtime;
         reset_cycle = cycle;
         rst_n = 1'b0;
         repeat (CORE_RESET) @(negedge clk);
@@ -1634,6 +1655,9 @@ module romansh_vse_tb;
       end
     join
     reset_first = release_time <= request_time;
+    if (edges_from(reset_time, request_time) != delay)
+      fail($sformatf("the core reset falls %0d clk edges from the request, not %0d",
+                     edges_from(reset_time, request_time), delay));
   endtask
 
   task automatic core_pulse(input bit enable);
@@ -1747,8 +1771,10 @@ module romansh_vse_tb;
     what = {what, " reset during a ", write ? "write" : "read"};
     current_case = what;
     outcomes = "";
-    first = which == 0 ? -22 : which == 3 ? 0 : -3;
-    last = which == 0 ? 34 : 10;
+    // A core reset runs from one that ends six clk edges before the request to one that falls
+    // two edges after the port is idle again, at most 10.5 clk_reg cycles after the request.
+    first = which == 0 ? -(CORE_RESET + 6) : which == 3 ? 0 : -3;
+    last = which == 0 ? int'($ceil(10.5 * REG_PERIOD_NS / period_ns)) + 2 : 10;
     for (int delay = first; delay <= last; delay++) begin
       current_case = $sformatf("%s, delay %0d", what, delay);
       prepare_access();
@@ -1904,6 +1930,12 @@ module romansh_vse_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
+
+    // The port clears its request within PORT_RESET clk_reg cycles of a reset, and the core's
+    // synchronizer takes three clk cycles more to see that. The core reset covers both.
+    CORE_RESET = int'($ceil(PORT_RESET * REG_PERIOD_NS / period_ns)) + 3;
+    $display("core reset held for %0d clk cycles", CORE_RESET);
+
     for (int i = 0; i < 4; i++)
       random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
