@@ -294,21 +294,9 @@ equiv_fast_metal_bad: synth_metal
 	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FAST_BAD).log
 	@echo "the equivalence check fails on the depth test that wraps in 8 bits, as it should"
 
-# The locked bench's core-reset sweep counts core cycles from clk_reg edges as at 13.333 ns, so
-# one run fails at 11.111 ns, and sign-off's coverage, mutants and netlist runs, which need every
-# run to pass, cannot judge the fast grade at its own clock. The same checks on the same RTL
-# and netlists with the bench at 13.333 ns stand in for them.
-SIGNOFF_FAST_AT_75 := signoff/$(TOP)_fast_at_75.toml
-
-.PHONY: function_fast
-
+# Coverage and mutants of the fast RTL with the bench at 11.111 ns
 mutants_fast: metal_src
-	signoff run $(SIGNOFF_FAST_AT_75) --only bench,coverage,mutants --out build/signoff_mutants_fast \
-	  -j $(SIGNOFF_CORES)
-
-function_fast: metal_src
-	signoff run $(SIGNOFF_FAST_AT_75) --only bench,coverage,mutants,gatesim --out build/signoff_function_fast \
-	  -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_FAST) --only coverage,mutants --out build/signoff_mutants_fast -j $(SIGNOFF_CORES)
 
 # Setup paths by class, at the slow corner: a routed layout with the parasitics of a sign-off
 # run, or a placed one with wires estimated from placement
@@ -850,7 +838,6 @@ signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast
 	  signoff run $(SIGNOFF_LP) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_METAL) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_FAST) -j $(SIGNOFF_CORES) || status=1; \
-	  $(MAKE) function_fast || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
 	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) -k own_checks_lp || status=1; \

@@ -88,8 +88,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lint of the low-power, metal and fast RTL, the bench with mutants and coverage
-through `signoff` for the base and metal revisions, the fast grade's bench at
-11.111 ns and its coverage and mutants at 13.333 ns, the block delay's check against a shift
+through `signoff` for the base and metal revisions, the fast grade's bench,
+coverage and mutants at 11.111 ns, the block delay's check against a shift
 register, the cycle comparisons (low-power against ECO, metal against low-power, fast against
 metal at 11.111 ns) over every bench run, each with its bad input, the base synthesis, the
 fast grade's flow through placement with the floorplan check, the project's own checks on
@@ -102,8 +102,8 @@ benches are those of releases 1.1 and 1.2 and which the cycle comparisons still 
 run.
 
 `make signoff` builds the six configurations (base, final, ECO, low-power, metal and fast)
-from a clean checkout to their routed layouts, runs one whole sign-off on each and the fast
-grade's stand-in checks at 13.333 ns, then the project's own checks (scan shift through every
+from a clean checkout to their routed layouts, runs one whole sign-off on each, then the
+project's own checks (scan shift through every
 chain, the four-state reset check and the clock insertion delay at each corner of each
 revision, the utilization of each, the comparison of their layouts with the base, and the
 metal revision's GDS below mcon against the low-power revision's), the four cycle
