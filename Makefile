@@ -593,8 +593,8 @@ scan_shift: $(STITCHED)
 reset_x: $(NETLIST)
 	python3 scripts/reset_x.py --rtl . --design $(DESIGN) --simulator "$(SIM)" --out $(OWN)/reset_x/rtl \
 	  --timeout $(CHECK_TIMEOUT)
-	python3 scripts/reset_x.py --netlist $(NETLIST) --simulator "$(SIM)" --out $(OWN)/reset_x/synth \
-	  --timeout $(CHECK_TIMEOUT)
+	python3 scripts/reset_x.py --netlist $(NETLIST) --design $(DESIGN) --simulator "$(SIM)" \
+	  --out $(OWN)/reset_x/synth --timeout $(CHECK_TIMEOUT)
 
 # One corner a session
 clock_latency: $(LAYOUT_DEF)

@@ -24,14 +24,17 @@ def main():
 
     what = args.netlist or f"RTL under {args.rtl}"
     try:
+        clocks = json.loads(Path(args.design).read_text())["clocks"]
+        period = next(clock["period_ns"] for clock in clocks if clock["port"] == "clk")
         if args.netlist:
             design = [Path(args.netlist)]
         else:
             design = [Path(args.rtl) / name for name in json.loads(Path(args.design).read_text())["files"]]
         options, models = simulation.cell_models()
         files = models + [simulation.SRAM_MODEL] + design + [BENCH]
-        lines = simulation.run(args.simulator, "reset_x_tb", files, options, [], args.out, "RESET", args.timeout)
-    except (OSError, ValueError, KeyError, simulation.SimulationError) as error:
+        lines = simulation.run(args.simulator, "reset_x_tb", files, options, [f"+period_ns={period}"], args.out,
+                               "RESET", args.timeout)
+    except (OSError, ValueError, KeyError, StopIteration, simulation.SimulationError) as error:
         print(f"FAIL reset x: {what}: {error}")
         sys.exit(1)
 

@@ -3,10 +3,8 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD_NS = 13.333;
   localparam real REGISTER_PERIOD_NS = 40.0;
   localparam real REGISTER_PHASE_NS = 7.3;
-  localparam int CORE_RESET_CYCLES = 16;
   localparam int REGISTER_RESET_CYCLES = 4;
   localparam int COLUMNS = 1280;
   localparam int ROWS = 2;
@@ -51,7 +49,12 @@ module reset_x_tb;
   romansh_vse dut (.*);
 
   // Clocks
-  always #(CORE_PERIOD_NS / 2) clk = ~clk;
+  real core_period_ns = 13.333;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2) clk = ~clk;
+  end
 
   initial begin
     #(REGISTER_PHASE_NS);
@@ -106,8 +109,13 @@ module reset_x_tb;
     unknown_start = $isunknown({left_ready, right_ready, out_valid, reg_ack});
   end
 
+  // The core reset covers the port's clear of its request and three clk cycles more.
+  int core_reset_cycles;
+
   initial begin
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_reset_cycles = int'($ceil(REGISTER_RESET_CYCLES * REGISTER_PERIOD_NS / core_period_ns)) + 3;
+    repeat (core_reset_cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     core_checked = 1'b1;
@@ -176,8 +184,8 @@ module reset_x_tb;
     for (int cycle = 0; cycle < FRAME_CYCLES && !frame_end; cycle++) @(posedge clk);
     repeat (8) @(posedge clk);
 
-    $display("checked %0d clk and %0d clk_reg cycles after the resets, %0d output pixels, %0d unknown samples",
-             core_samples, register_samples, pixels, unknown);
+    $display("checked %0d clk and %0d clk_reg cycles after the resets (rst_n low for %0d cycles of %0.3f ns), %0d output pixels, %0d unknown samples",
+             core_samples, register_samples, core_reset_cycles, core_period_ns, pixels, unknown);
     if (!unknown_start) begin
       $display("FAIL the control outputs were known before the resets acted");
       unknown++;
@@ -195,7 +203,7 @@ module reset_x_tb;
   end
 
   initial begin
-    #(CORE_PERIOD_NS * 4 * (COLUMNS * ROWS + FRAME_CYCLES));
+    #(core_period_ns * 4 * (COLUMNS * ROWS + FRAME_CYCLES));
     $display("FAIL watchdog: the run did not finish");
     $display("RESET FAIL");
     $finish;
