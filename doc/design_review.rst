@@ -481,14 +481,18 @@ over all 2^24 pairs of depths and thresholds.
      - A chip that counts the metal revision's 16 reset cycles gives only 177.8 ns at 90 MHz.
      - wording
      - The interface and the integration notes give the fast grade's 18 cycles (200 ns).
-     - None: the locked testbench holds ``rst_n`` for 16 cycles, and 18 is not played.
+     - The testbench works the core reset's length out from its clock period and holds
+       ``rst_n`` for 18 cycles at 11.111 ns: at power-up, alone and with the port reset in
+       the ``registers`` run, and in mid-traffic in the ``core_reset`` run (run
+       bench-ratio, and sign-off of the fast grade).
    * - F12
      - The register port's latency in ``clk_reg`` cycles can shorten at the new clock ratio.
      - note
-     - The interface's 3 to 5 cycles still hold. The testbench's core-reset sweep assumes 24
-       core cycles in eight ``clk_reg`` cycles and fails one item at 11.111 ns on the fast and
-       the metal RTL alike; it stays open with its reason.
-     - ``make compare_fast`` (both revisions at 11.111 ns); the pending item of that run.
+     - The interface's 3 to 5 cycles still hold. The testbench's core-reset sweep assumed 24
+       core cycles in eight ``clk_reg`` cycles and failed one item at 11.111 ns. It now counts
+       the reset's position in ``clk`` edges from the request, over -24 to +40 at 11.111 ns.
+     - The ``registers`` run's core-reset sweep and the latency checks of every access at
+       11.111 ns (run bench-ratio); ``make compare_fast`` (both revisions at 11.111 ns).
    * - F13
      - Wording: the window enable's target for a dropped source, the rule for a chain end,
        the register port in the budget table, and that no exception is added.

@@ -410,9 +410,10 @@ seven cells; ``runs/metal_eco.rst`` lists what each lost.
 Fast grade in place of the metal revision
 =========================================
 
-The fast grade (release 1.4, ``romansh_vse_fast``) is the metal revision's function laid
-out again from RTL with ``clk`` at 11.111 ns (90 MHz), in the same outline with every pin
-and SRAM at the same coordinates. ``ID`` reads 0x56534003 and ``STATUS`` bit 7 behaves as
+The fast grade (``romansh_vse_fast``, released as 1.4 and signed off at its own clock in
+1.4.1 on the same layout) is the metal revision's function laid out again from RTL with
+``clk`` at 11.111 ns (90 MHz), in the same outline with every pin and SRAM at the same
+coordinates. ``ID`` reads 0x56534003 and ``STATUS`` bit 7 behaves as
 in the metal revision, and every port matches the metal revision in every cycle, so software
 and the chip's testbench need no change. The whole layout differs, so it is a full mask set,
 not a respin.
@@ -422,7 +423,8 @@ The chip must do the following to use it.
 * Run ``clk`` at up to 90 MHz with a 50% duty cycle (the SRAMs give their read data after
   the falling edge, and the capture has half a period). ``clk_reg`` stays at 25 MHz.
 * Hold ``rst_n`` low for at least 18 ``clk`` cycles (200 ns), not 16: both resets together
-  need 200 ns, and 16 cycles of 11.111 ns are only 177.8 ns.
+  need 160 ns plus three ``clk`` cycles, and 16 cycles of 11.111 ns are only 177.8 ns. The
+  block's testbench holds 18 at 11.111 ns.
 * Time the video ports against 5.0 ns outside on the west edge and 7.25 ns on the east edge
   (45% and 65.25% of the period, the metal revision's shares), and the register port against
   its unchanged 16 ns.

@@ -289,7 +289,7 @@ A first synchronizer stage that resolves late adds one edge of its own clock whe
        and raises the acknowledge level.
      - ``clk``
      - third ``clk`` edge after the request level rises (fourth if late), 27 to 53 ns
-       after edge 0
+       after edge 0 (22 to 44 ns in the fast grade)
    * - The port raises ``reg_ack`` for one cycle with ``reg_rdata`` and drops the request
        level.
      - ``clk_reg``
@@ -575,10 +575,11 @@ skid buffers fill and their ready outputs fall.
 Resets
 ------
 
-``rst_n`` must be low for at least 16 ``clk`` cycles (18 in the fast grade, 200 ns) and
-``rst_reg_n`` for at least 4 ``clk_reg`` cycles. Each enters a two-flop synchronizer, so the reset takes effect at the
-second edge of its own clock after the input falls (the third if the first stage misses
-the edge) and ends the same way after the input rises. In the table, an access is in
+``rst_n`` must be low for at least 160 ns plus three ``clk`` cycles, in whole ``clk`` cycles:
+16 cycles at 13.333 ns, and 18 (200 ns) in the fast grade at 11.111 ns. ``rst_reg_n`` must
+be low for at least 4 ``clk_reg`` cycles. Each enters a two-flop synchronizer, so the reset
+takes effect at the second edge of its own clock after the input falls (the third if the
+first stage misses the edge) and ends the same way after the input rises. In the table, an access is in
 progress from the edge that samples ``reg_req`` until the port sees the acknowledge low
 again.
 

@@ -1598,13 +1598,8 @@ pixel of a frame leaves in the same ``clk`` cycle in both, and ``make compare_fa
 that cycle by cycle with both revisions at 11.111 ns.
 
 The register port's latency in ``clk_reg`` cycles can fall by one, since the core's
-synchronizer wait shrinks from 26.7 to 40 ns to 22.2 to 33.3 ns; the interface's range of 3
-to 5 ``clk_reg`` cycles still holds. The testbench's sweep of a core reset against an access
-counts 24 core cycles to its request at the eighth ``clk_reg`` edge, which holds at 13.333 ns
-only. At 11.111 ns a reset of delay 8 falls 3.2 core cycles after the request, before the
-access reaches the core, and a read then returns the reset value, which the interface
-allows but the sweep does not expect. The metal revision's RTL does the same at 11.111 ns.
-The item stays open, with its reason, in the list of pending items.
+synchronizer wait shrinks from 26.7 to 40 ns to 22.2 to 33.3 ns. The interface's range of 3
+to 5 ``clk_reg`` cycles still holds.
 
 The core alone needs four ``clk`` edges of reset to clear every flop, well inside the
 16-cycle minimum. The minimum is set by both resets together: the port clears its request
@@ -1613,8 +1608,20 @@ level at most 160 ns after ``rst_reg_n`` falls, and the core's synchronizer may 
 ns, so the fast grade asks for ``rst_n`` low for at least 18 ``clk`` cycles (200 ns). A chip
 that counts the metal revision's 16 cycles must count 18 for the fast grade, and the
 interface and the integration notes say so. The port reset's minimum of four ``clk_reg``
-cycles is unchanged, since its clock is. The testbench holds ``rst_n`` for 16 cycles, so
-the 18-cycle length itself is not played.
+cycles is unchanged, since its clock is.
+
+The testbench works out the core reset's length from its clock period by the same rule, so
+it holds ``rst_n`` for 16 cycles at 13.333 ns and for 18 at 11.111 ns, in every test that
+resets the core: alone, with the port reset, in mid-traffic and at power-up from a random
+start state. Its sweep of a core reset against a register access counts the reset's
+position in ``clk`` edges from the request, so a reset at position 8 falls eight core
+cycles after the request at either clock. At 11.111 ns the sweep runs from position -24 to
++40, from a reset that ends six edges before the request to one that falls after the
+access has completed, and at 13.333 ns from -22 to +34. Release 1.4's bench counted 24 core
+cycles from its start to the request, which holds at 13.333 ns only, and failed one item
+at 11.111 ns on the fast and the metal RTL alike. The run record of the bench fix (run
+bench-ratio) gives the places where the bench relates the two clocks and the positions
+played before and after.
 
 Area, utilization and power
 ---------------------------
@@ -1629,3 +1636,37 @@ should draw about 89 mW against the goal of 92.8 mW, with about 39 mW of logic a
 the 40.8 mW that 34 mW scales to, a margin of under 4%. The layout at the faster clock
 upsizes and buffers more than a scaling shows, so sign-off's power and IR drop checks on the
 routed grade give the figures that count.
+
+What stays thin or unchecked
+----------------------------
+
+The routed grade (layout fast-t3, signed off in run fast-ratio-signoff) meets every limit, but
+with little to spare in a few places, and some figures rest on models that are not sign-off
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Margin
+     - Note
+   * - Utilization after scan, with the 24 spare sets
+     - 134 um2 under 48 %
+     - 47.983 % (380,025 of 380,159 um2). A change that adds a register costs spare sets.
+   * - Setup of the disparity multiply at ss
+     - +0.201 ns
+     - One stage, as at 75 MHz. Its slack moved by up to 0.9 ns between layouts with
+       placement alone.
+   * - Setup of the blender's weight multiply at ss
+     - +0.302 ns
+     - The reserve (a weight recoded a frame ahead) was not built.
+   * - Logic power on the workload at tt
+     - 1.6 mW under 40.8 mW
+     - 39.2 mW of 89.0 mW in all, against the goal of 92.8 mW.
+   * - Paths through the SRAMs
+     - estimate
+     - The macro has a typical-only timing view, so these slacks are estimates.
+   * - The testbench's ``FILL_LIMIT`` sweep
+     - three steps
+     - At 11.111 ns it crosses the frame start at step 18 or 19 of 10 to 22 (16 at 13.333 ns).
