@@ -1,6 +1,6 @@
-================================
-Romansh-VSE releases 1.0 to 1.4
-================================
+==================================
+Romansh-VSE releases 1.0 to 1.4.1
+==================================
 
 Release 1.0 is commit cd83e3e of this repository; the commits after it change only the
 run records, the documents and the tools notes, which no build step reads. It holds both revisions of
@@ -426,3 +426,75 @@ Open items
 * The open items of release 1.3 that concern the function (the four mutant survivors argued,
   equality from a reset only, the macro's 1 ns read-data drop untimed, the bench gaps on bit
   7) hold for the fast grade too.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 signs off the fast grade at its own clock. Its layout is release 1.4's, byte
+for byte, and so are the other five; what changes is the testbench, which now keeps to the
+interface's timing at any core clock period, and with it the fast grade's verdict.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - Testbench
+     - The core reset is held for 160 ns plus three ``clk`` cycles in whole cycles, worked
+       out from the clock period (16 at 13.333 ns, 18 at 11.111 ns). The sweep of a core reset
+       during a register access counts the reset's position in ``clk`` edges from the request
+       and checks it, over -22 to 34 at 13.333 ns and -24 to 40 at 11.111 ns. The ECO and
+       metal patches change only in their line numbers (record ``runs/bench_clock_ratio.rst``)
+   * - Own checks
+     - The four-state reset check runs at each configuration's own clock, the fast grade's at
+       11.111 ns with 18 cycles
+   * - Sign-off
+     - ``signoff/pending`` is empty; the stand-in configuration at 13.333 ns and its design
+       file are removed, and ``make mutants_fast`` runs on the fast configuration
+   * - Documents
+     - The interface gives the core reset's minimum in nanoseconds with its cycle counts; the
+       plan's fast grade section describes the bench's reset and sweep and lists what stays
+       thin; review rows F11 and F12 name the runs that cover them
+
+Rebuilding
+----------
+
+``make signoff`` builds and signs off all six configurations (base, final, ECO, low-power,
+metal and fast), then runs the own checks, the four cycle comparisons and the views of each.
+``signoff run signoff/romansh_vse_fast.toml --release`` judges the fast grade's release bars.
+
+Status
+------
+
+Every configuration is signed off, the fast grade at its own clock. Release 1.4.1 is commit
+7e6ec60. ``make signoff`` from a clean checkout of it took 107 minutes and exited 0, with
+SIGNOFF PASS on the base, final, ECO, low-power, metal and fast configurations (30, 30, 31,
+30, 31 and 30 items). Every own check, the GDS comparison below mcon (and its failure on a
+moved flop), the four cycle comparisons and every view check passed, and all six layouts
+came out byte-equal to release 1.4's. ``signoff run signoff/romansh_vse_fast.toml
+--release`` gave SIGNOFF PASS (record ``runs/release_1_4_1.rst``). The commits after 7e6ec60
+change only the records and the documents.
+
+Open items
+----------
+
+No target of the specification is open, and ``signoff/pending`` is empty. These limits stay:
+
+* Utilization is 47.983 % against 48 %, 134 um2 from the limit, so a change that adds a
+  register costs spare sets.
+* The thinnest setup margins are the disparity multiply (+0.201 ns) and the blender's weight
+  multiply (+0.302 ns); their slack moved by up to 0.9 ns between layouts with placement
+  alone.
+* The logic's 39.2 mW is 1.6 mW under the 40.8 mW that the low-power goal scales to, and the
+  total of 89.0 mW leaves 3.8 mW to 92.8 mW.
+* Timing through the SRAMs rests on their typical-only view and is an estimate.
+* The testbench's ``FILL_LIMIT`` sweep crosses the frame start three steps from its end at
+  11.111 ns.
+* The function limits of release 1.3 hold: four mutant survivors, argued and compared at every
+  port over the bench runs (survivor 101 is a stronger change than first argued, see the
+  testbench notes), equality with the metal revision from a reset only, the macro's 1 ns
+  read-data drop untimed, and the bench gaps on ``STATUS`` bit 7.

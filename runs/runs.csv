@@ -41,3 +41,4 @@ fast-signoff,1a152e9,whole sign-off of fast-t3,0.201,0,0.084,none short,0,450890
 release-1.4,066624f,make signoff from a clean checkout and --release on the fast configuration,0.201,0,0.084,none short,0,450890,"base, final, ECO, low-power and metal SIGNOFF PASS (30, 30, 31, 30, 31 items), fast SIGNOFF OPEN (26 passed; bench, coverage, mutants, gatesim open); stand-in at 13.333 ns, own checks, GDS comparison, four cycle comparisons and views pass; 111 min, exit 0; all six DEFs byte-equal, the earlier five to release 1.3's; --release on the fast configuration SIGNOFF FAIL on the open checks; CI 28 min 9 s on d90ac32, 19 min 36 s on 2d7a6e4 and 19 min 4 s on 851cdaa"
 bench-ratio,a608e19,"sign-off's bench group on every configuration, coverage and mutants of the fast RTL at 11.111 ns",,,,,,,"bench 16 of 16 at 11.111 ns on the fast RTL (release 1.4's bench: 15 of 16); base, final, ECO, low-power and metal pass at 13.333 ns on release 1.4's cycle counts; coverage 99.1/99.3 %; mutants 29/30 and 17/20, survivors 7, 100, 101, 108 alike at every port over the 12 runs"
 fast-ratio-signoff,a82747b,whole sign-off of fast-t3 with the bench at 11.111 ns,0.201,0,0.084,none short,0,450890,"SIGNOFF PASS, 30 items; bench 16/16, coverage, mutants and gatesim 24/24 at 11.111 ns; record 18 of 18; 88.966 mW"
+release-1.4.1,7e6ec60,make signoff from a clean checkout and --release on the fast configuration,0.201,0,0.084,none short,0,450890,"SIGNOFF PASS on base, final, ECO, low-power, metal and fast (30, 30, 31, 30, 31, 30 items); own checks (four-state reset of the fast grade at 11.111 ns with 18 cycles), GDS comparison, four cycle comparisons and views pass; 107 min, exit 0; all six DEFs byte-equal to release 1.4's; --release on the fast configuration SIGNOFF PASS"

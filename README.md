@@ -16,21 +16,22 @@ logic band between them, video inputs west and outputs east.
 
 ## Status
 
-Release 1.4 adds the fast grade, `romansh_vse_fast`, laid out from RTL at 11.111 ns in the
-same outline. Run fast-signoff (commit 1a152e9) passes every sign-off check that the
-locked testbench lets run at 90 MHz (26 items), with +0.201 ns of setup slack, +0.084 ns of hold, 88.9 mW
-against 92.8 mW and 47.983% utilization, and gives SIGNOFF OPEN: the locked bench's core-reset
-sweep assumes the 75 MHz clock ratio and fails one item at 11.111 ns, on the metal RTL too, so
-that item and the coverage, mutant and netlist checks that need every run to pass stand in
-`signoff/pending`, with the same checks at 13.333 ns standing in (all pass). The fast RTL is
-proved equal to the metal revision and matches it at every port in every cycle of every bench
-run. This is release 1.4 (commit 066624f): `make signoff` from a clean checkout gave
-SIGNOFF PASS on the five earlier configurations, byte-equal layouts, and SIGNOFF OPEN on the fast
-grade, whose `--release` run fails on the open items (records
-[runs/fast_grade.rst](runs/fast_grade.rst) and `runs/release_1_4.rst`).
+Every configuration is signed off. Release 1.4.1 (commit 7e6ec60) signs off the fast grade,
+`romansh_vse_fast`, at its own 11.111 ns clock on the layout of release 1.4: run
+fast-ratio-signoff (commit a82747b) and the release run give SIGNOFF PASS with 30 items,
+the bench, coverage, mutants and netlist runs at 11.111 ns included, with +0.201 ns of setup
+slack, +0.084 ns of hold, 89.0 mW against 92.8 mW and 47.983% utilization. The testbench now
+holds the core reset for the clock's own minimum (18 cycles at 11.111 ns) and places its
+resets against a register access by core edges counted from the request (record
+[runs/bench_clock_ratio.rst](runs/bench_clock_ratio.rst)). `make signoff` from a clean
+checkout of 7e6ec60 gave SIGNOFF PASS on all six configurations with byte-equal layouts, and
+the fast grade's `--release` run passes (`runs/release_1_4_1.rst`). The thin margins are
+listed in the plan's fast grade section.
 
 Earlier releases, each in [doc/release.rst](doc/release.rst):
 
+- 1.4 (commit 066624f): the fast grade at 90 MHz, laid out and released with its bench item
+  open at 11.111 ns.
 - 1.3 (commit 18f7de4): the metal revision, an output stall bit on 25 spare cells and met1 to
   met3 alone.
 - 1.2 (commit 438a00f): the low-power revision, 80.9 mW against 102.2 mW.
@@ -41,26 +42,26 @@ Earlier releases, each in [doc/release.rst](doc/release.rst):
 
 | target (the specification's) | base revision | final revision | ECO revision | low-power revision | metal revision | fast grade | run |
 |---|---|---|---|---|---|---|---|
-| core clock 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | +0.553 ns worst setup slack, extracted, both modes | +0.654 ns | +0.705 ns | +0.657 ns | +0.633 ns | +0.201 ns at 11.111 ns (90 MHz), both modes | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| hold at ss and ff, 50 ps uncertainty | +0.071 ns worst (ff_n40C_1v95) | +0.033 ns | +0.033 ns | +0.075 ns | +0.075 ns | +0.084 ns | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| register port clock 25 MHz, 1.0 ns uncertainty | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| core clock insertion delay at most 3.5 ns | 3.137 ns latest, 2.878 ns mean at ss; 1.162 ns at ff | 3.294 ns latest, 2.984 ns mean at ss; 1.214 ns at ff | 3.299 ns latest, 2.989 ns mean at ss; 1.216 ns at ff | 3.410 ns latest, 3.098 ns mean at ss; 1.248 ns at ff | 3.413 ns latest, 3.099 ns mean at ss; 1.249 ns at ff | 3.381 ns latest, 3.171 ns mean at ss; 1.246 ns at ff | route-a4, own check, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| port budgets 6.0 / 8.7 / 16 ns from the mean clock arrival | met; port registers within 0.182 ns of the mean | met; within 0.190 ns of the mean | met | met; within 0.235 ns of the mean | met; within 0.234 ns of the mean | 5.0 / 7.25 / 16 ns met; port registers within 0.174 ns of the mean | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| one output pixel per cycle (limit 0.999) | 1.0000 in the workload run | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench, lp-signoff, metal-signoff, fast-signoff |
-| about 36,000 cells | 20,320 synthesized at MAX_DISP 64, 26,840 placed with tree and repair; the plan's figure is corrected to the measured one and nothing is added | 21,650 synthesized, 29,055 placed | 21,828 synthesized; 134 cells added to the final revision, 15 removed, none moved | 22,113 synthesized, 29,384 in the layout with 264 spare cells | 22,117 synthesized; no cell added, removed, moved or resized: 25 spare cells used | 22,341 synthesized; 264 spare cells | synth-64, route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| outline about 2:1 (die 1.8 to 2.2, 3.35 to 3.60 mm2), fixed at RTL freeze | die 2,746.20 x 1,275.68 um, 2.153:1, 3.503 mm2 | the same outline | the same outline | the same outline | the same outline | the same outline | floorplan-a, route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| base netlist at 44%, final at most 48% (after scan, over the placeable area) | 43.5% | 46.8% | 47.0% | 48.0% (47.96%) with the spare cells | 48.0%, the same cells | 47.983% (380,025 um2) with the spare cells | own check, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| every pin and SRAM at the same place in every revision | 189 pins, 8 SRAMs, die and core the same |  | the same as the base revision | the same as the base revision | the same as the base revision | the same as the base revision | own check, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| routing met1 to met5, grid on met4 and met5 | signals on met1 to met4, clock and grid up to met5; no antenna net, no DRC marker, LVS clean | the same: no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | 73 nets routed again on met1 to met3; no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| slew, capacitance, fanout | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| static IR drop within 3% per rail, 5 mW per SRAM | 0.057% (1.0 mV) | 0.057% (1.0 mV) | 0.057% (1.0 mV) | 0.049% (0.9 mV) | 0.049% (0.9 mV) | 0.050% (0.9 mV) | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| scan: eight clk chains, one clk_reg chain | 8 x 1,274 to 1,275 flops, 1 x 58; every chain shifts | 8 x 1,371 to 1,372, 1 x 58; every chain shifts | 8 x 1,371 to 1,378, 1 x 58; every chain shifts | 8 x 1,397 to 1,398, 1 x 58; every chain shifts | chain 7 grows to 1,398; every chain shifts | 8 x 1,397 to 1,398, 1 x 58; every chain shifts | own check, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| no control output unknown after reset | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | own check, eco-fill, lp-signoff, metal-signoff, fast-signoff |
-| power on the workload | 96.4 mW (56.3 mW of it in the SRAMs, an estimate) | 102.1 mW (56.3 mW in the SRAMs) | 102.2 mW (56.3 mW in the SRAMs) | 80.9 mW (48.2 mW in the SRAMs); logic 32.7 mW against the goal of 34 mW, total against 84 mW | 80.9 mW (48.2 mW in the SRAMs); logic 32.7 mW | 88.9 mW at 90 MHz (49.8 mW in the SRAMs); logic 39.2 mW against 40.8 mW, total against 92.8 mW | route-a4, eco-fill, lp-signoff, metal-signoff, fast-signoff |
+| core clock 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns setup uncertainty | +0.553 ns worst setup slack, extracted, both modes | +0.654 ns | +0.705 ns | +0.657 ns | +0.633 ns | +0.201 ns at 11.111 ns (90 MHz), both modes | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| hold at ss and ff, 50 ps uncertainty | +0.071 ns worst (ff_n40C_1v95) | +0.033 ns | +0.033 ns | +0.075 ns | +0.075 ns | +0.084 ns | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| register port clock 25 MHz, 1.0 ns uncertainty | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| core clock insertion delay at most 3.5 ns | 3.137 ns latest, 2.878 ns mean at ss; 1.162 ns at ff | 3.294 ns latest, 2.984 ns mean at ss; 1.214 ns at ff | 3.299 ns latest, 2.989 ns mean at ss; 1.216 ns at ff | 3.410 ns latest, 3.098 ns mean at ss; 1.248 ns at ff | 3.413 ns latest, 3.099 ns mean at ss; 1.249 ns at ff | 3.381 ns latest, 3.171 ns mean at ss; 1.246 ns at ff | route-a4, own check, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| port budgets 6.0 / 8.7 / 16 ns from the mean clock arrival | met; port registers within 0.182 ns of the mean | met; within 0.190 ns of the mean | met | met; within 0.235 ns of the mean | met; within 0.234 ns of the mean | 5.0 / 7.25 / 16 ns met; port registers within 0.174 ns of the mean | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| one output pixel per cycle (limit 0.999) | 1.0000 in the workload run | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench, lp-signoff, metal-signoff, fast-ratio-signoff |
+| about 36,000 cells | 20,320 synthesized at MAX_DISP 64, 26,840 placed with tree and repair; the plan's figure is corrected to the measured one and nothing is added | 21,650 synthesized, 29,055 placed | 21,828 synthesized; 134 cells added to the final revision, 15 removed, none moved | 22,113 synthesized, 29,384 in the layout with 264 spare cells | 22,117 synthesized; no cell added, removed, moved or resized: 25 spare cells used | 22,341 synthesized; 264 spare cells | synth-64, route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| outline about 2:1 (die 1.8 to 2.2, 3.35 to 3.60 mm2), fixed at RTL freeze | die 2,746.20 x 1,275.68 um, 2.153:1, 3.503 mm2 | the same outline | the same outline | the same outline | the same outline | the same outline | floorplan-a, route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| base netlist at 44%, final at most 48% (after scan, over the placeable area) | 43.5% | 46.8% | 47.0% | 48.0% (47.96%) with the spare cells | 48.0%, the same cells | 47.983% (380,025 um2) with the spare cells | own check, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| every pin and SRAM at the same place in every revision | 189 pins, 8 SRAMs, die and core the same |  | the same as the base revision | the same as the base revision | the same as the base revision | the same as the base revision | own check, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| routing met1 to met5, grid on met4 and met5 | signals on met1 to met4, clock and grid up to met5; no antenna net, no DRC marker, LVS clean | the same: no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | 73 nets routed again on met1 to met3; no antenna net, no DRC marker, LVS clean | no antenna net, no DRC marker, LVS clean | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| slew, capacitance, fanout | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| static IR drop within 3% per rail, 5 mW per SRAM | 0.057% (1.0 mV) | 0.057% (1.0 mV) | 0.057% (1.0 mV) | 0.049% (0.9 mV) | 0.049% (0.9 mV) | 0.050% (0.9 mV) | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| scan: eight clk chains, one clk_reg chain | 8 x 1,274 to 1,275 flops, 1 x 58; every chain shifts | 8 x 1,371 to 1,372, 1 x 58; every chain shifts | 8 x 1,371 to 1,378, 1 x 58; every chain shifts | 8 x 1,397 to 1,398, 1 x 58; every chain shifts | chain 7 grows to 1,398; every chain shifts | 8 x 1,397 to 1,398, 1 x 58; every chain shifts | own check, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| no control output unknown after reset | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | passes on RTL and netlist | own check, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
+| power on the workload | 96.4 mW (56.3 mW of it in the SRAMs, an estimate) | 102.1 mW (56.3 mW in the SRAMs) | 102.2 mW (56.3 mW in the SRAMs) | 80.9 mW (48.2 mW in the SRAMs); logic 32.7 mW against the goal of 34 mW, total against 84 mW | 80.9 mW (48.2 mW in the SRAMs); logic 32.7 mW | 89.0 mW at 90 MHz (49.8 mW in the SRAMs); logic 39.2 mW against 40.8 mW, total against 92.8 mW | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff |
 
 The figures come from the whole sign-off runs route-a4 (base and final, commit 6524956),
-eco-fill, lp-signoff (commit 6216d1c), metal-signoff (commit 4b52eb0) and fast-signoff
-(commit 1a152e9), with the project's own checks on the same layouts. Runs are listed in
+eco-fill, lp-signoff (commit 6216d1c), metal-signoff (commit 4b52eb0) and fast-ratio-signoff
+(commit a82747b, on the layout of fast-t3), with the project's own checks on the same layouts. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each in `runs/`, and the sign-off figures of
 every revision are in `runs/signoff.csv`. Timing through the SRAMs rests on their
 typical-only view and is an estimate.
@@ -71,7 +72,7 @@ typical-only view and is an estimate.
 - [doc/interface.rst](doc/interface.rst): ports, registers and what is seen at them.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
-- [doc/release.rst](doc/release.rst): releases 1.0 to 1.4, what each holds, how to rebuild it
+- [doc/release.rst](doc/release.rst): releases 1.0 to 1.4.1, what each holds, how to rebuild it
   and its pictures.
 - [tools/README.rst](tools/README.rst): the synthesis, layout, simulation and equivalence
   tools, their versions and which step each runs.
