@@ -1670,3 +1670,394 @@ grade.
    * - The testbench's ``FILL_LIMIT`` sweep
      - three steps
      - At 11.111 ns it crosses the frame start at step 18 or 19 of 10 to 22 (16 at 13.333 ns).
+
+
+Compact derivative
+==================
+
+The compact derivative, ``romansh_vse_compact``, is the metal revision's function at 75 MHz
+(``clk`` 13.333 ns) for a chip that has less room for the block. The eight macros take 2.276
+of the 3.503 mm2 of the earlier outline, and a row of 1,280 pixels fills only 320 of each
+bank's 512 words, so 37.5% of the line memory is never used. The derivative keeps each view's
+stored row in three macros instead of four and is laid out from RTL through the whole flow in
+an outline of its own. From a reset, every port carries the metal revision's value in every
+``clk`` and ``clk_reg`` cycle, and ``ID`` reads 0x56534003 as there, so software and the
+testbench treat both alike. The earlier configurations keep their layouts and their sign-off.
+
+The RTL is the metal revision's own, the low-power sources with the metal revision's RTL patch
+applied, and one file differs: ``rtl_compact/vse_line_memory.sv`` takes the place of the
+low-power line memory. The fast grade's RTL is not used. Its restructured compares serve
+90 MHz, which the derivative does not run at, and with the metal revision's own sources the
+cycle comparison against the metal revision differs in the line memory alone.
+
+The function, the register map, the resets and their minimum lengths, the modes, the eight core
+scan chains and the register chain, the clock gating of the low-power revision, the
+constraints at 13.333 ns and every budget of section "Timing budgets" stay as they are. The
+sign-off configuration holds every limit of the block at 75 MHz and the goals below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Goal
+     - Limit
+     - Reason
+   * - Die area
+     - at most 2,977,000 um2
+     - 15% under the 3,503,270 um2 of every earlier revision
+   * - Die aspect, width over height
+     - 1.8 to 2.2
+     - a rectangle of about 2:1
+   * - Power on the workload run, ``tt_025C_1v80``, mode ``func``
+     - at most 74 mW
+     - the low-power revision's 84 mW less the 5 mW assumed for each of the two SRAMs that go
+   * - Logic power, the total less the SRAMs' Liberty power and 5 mW for each
+     - at most 34 mW
+     - as in the low-power revision
+   * - Output pixels per cycle in the workload run
+     - at least 0.999
+     - as in every revision
+
+Bank mapping
+------------
+
+Each view has three ``sky130_sram_2kbyte_1rw1r_32x512_8`` banks, port 0 only, with the word
+layout of section "Line memory". Two rules must hold on every memory step (an input, pad or
+flush step) and across the turn of a row and of a frame, with any number of drain steps and
+stalls in between. A bank must see at most one access a step, and it must take no clock edge
+on the step after its read, when its capture flops load, because its read data drops 1 ns
+after its next rising edge and no timing view covers that drop (section "Read data of a gated
+bank").
+
+Column x in bank x mod 3 at word x div 3 breaks one of the two rules for every fixed lag.
+Let the live word of a column be written L memory steps after its read, so that inside a row
+the step that reads column x writes column x - L.
+
+* With L = 3k both accesses of every step go to the same bank.
+* With L = 3k + 2 the banks differ inside a row, but in the first L steps of a row the write
+  is of column 1280 + x - L of the row before, and since 1280 mod 3 = 2 that column sits in
+  bank x mod 3 as well.
+* With L = 3k + 1 the step after the read of column x writes column x + 1 - L, which inside
+  a row is again in bank x mod 3. With L = 4, column 10 is read from bank 1, and on the next
+  step column 7, also in bank 1, is written on the capture edge.
+
+The compact line memory therefore addresses each view's memory as a ring of 1,281 words
+counted in memory steps. Drain steps and stalls do not advance it. Memory step m writes ring
+address m mod 1281 and reads ring address (m + 5) mod 1281, and ring address a is bank a mod 3
+at word a div 3, so each bank uses words 0 to 426. Both pointers are counters of a bank and a
+word that advance on every memory step. A core reset sets the write pointer to bank 0, word 0,
+and the read pointer to bank 2, word 1 (ring address 5). The live word of the column read at
+step m waits in four pending stages and is written at step m + 4. The boundary marks of that
+column reach the line memory three memory steps after its read, as in the four-bank memory,
+and wait one step more. The column count no longer addresses the memory, and a column's word
+moves one ring address down from row to row: column x of the r-th row after a reset (r from
+0) is read from ring address (x + 5 - r) mod 1281, so column 0 of row 1 is read from
+address 4.
+
+The rules hold for this mapping in memory steps as follows.
+
+#. One access per bank per step. At step m the read bank is (m + 5) mod 3 = (m + 2) mod 3,
+   because 1281 is a multiple of three, and the write bank is m mod 3. The two never meet.
+#. No edge on a bank on the step after its read. The bank read at step m is (m + 2) mod 3. At
+   step m + 1 the read bank is m mod 3 and the write bank (m + 1) mod 3, neither of them
+   (m + 2) mod 3, and that bank is written at step m + 2. The capture flops load on the first
+   step after the read. That step may be a drain step, which clocks no bank, and it may come
+   after any number of stalls, which clock nothing, because a bank's gate opens only on a step
+   that accesses it.
+#. Every column reads what it wrote one row earlier. Rows are always 1,280 memory steps,
+   because the column count advances on every memory step and runs from 0 to 1279 in RUN,
+   PAD, FLUSH and TAIL alike (section "Rows, frames and steps"). The read of column x at
+   step m is of ring address m + 5, last written at step m + 5 - 1281 = (m - 1280) + 4. That
+   is the write of the live word of column x one row earlier.
+#. No word is read after it is overwritten. Ring address m + 5 is written at step m - 1276 and
+   next at step m + 5, after the read at m.
+#. Row and frame turns change nothing. The ring knows neither rows nor frames, and as 1281 =
+   3 x 427, the bank sequence 0, 1, 2 runs on without a break where the ring wraps from
+   address 1280 (bank 2, word 426) to address 0 (bank 0, word 0). Drain steps between a flush
+   row and the next frame's row 0, one, two, three or more, advance no pointer and no pending
+   stage.
+#. The read side is that of the four-bank memory: the capture flops at the pins load on the
+   first step after the read, the bank select follows in the next cycle, and the stored word
+   is registered as before. The latency seen at the ports does not change.
+
+The first table follows frame A across the turn from row A1 to row A2, with both inputs always
+ready and A0 started at the first step after a core reset. Both pointers wrap inside it.
+
+=========== ============ ================= ================= ===================
+Memory step Live column  Read address      Write address     Word written
+                         (bank, word)      (bank, word)      (row, column)
+=========== ============ ================= ================= ===================
+2557        A1, 1277     0 (0, 0)          1276 (1, 425)     A1, 1273
+2558        A1, 1278     1 (1, 0)          1277 (2, 425)     A1, 1274
+2559        A1, 1279     2 (2, 0)          1278 (0, 426)     A1, 1275
+2560        A2, 0        3 (0, 1)          1279 (1, 426)     A1, 1276
+2561        A2, 1        4 (1, 1)          1280 (2, 426)     A1, 1277
+2562        A2, 2        5 (2, 1)          0 (0, 0)          A1, 1278
+2563        A2, 3        6 (0, 2)          1 (1, 0)          A1, 1279
+=========== ============ ================= ================= ===================
+
+Step 2560 reads address 3, written at step 1284 with the live word of step 1280, which is
+column 0 of A1. The second table follows the same frame to its end. B's first pixels are not
+waiting when A's tail row is due, so the tail row runs as FLUSH (memory steps 3840 to 5119),
+two drain steps follow, and B0 starts at memory step 5120 with an invalid stored side.
+
+=========== ============ ================= ================= ===================
+Memory step Live column  Read address      Write address     Word written
+                         (bank, word)      (bank, word)      (row, column)
+=========== ============ ================= ================= ===================
+5117        FLUSH, 1277  1279 (1, 426)     1274 (2, 424)     FLUSH, 1273
+5118        FLUSH, 1278  1280 (2, 426)     1275 (0, 425)     FLUSH, 1274
+5119        FLUSH, 1279  0 (0, 0)          1276 (1, 425)     FLUSH, 1275
+drain       none         none              none              none
+drain       none         none              none              none
+5120        B0, 0        1 (1, 0)          1277 (2, 425)     FLUSH, 1276
+5121        B0, 1        2 (2, 0)          1278 (0, 426)     FLUSH, 1277
+5122        B0, 2        3 (0, 1)          1279 (1, 426)     FLUSH, 1278
+5123        B0, 3        4 (1, 1)          1280 (2, 426)     FLUSH, 1279
+=========== ============ ================= ================= ===================
+
+Step 5119 reads column 1279 of A2 from address 0, written at step 3843. Its capture falls on
+the first drain step, and bank 0 is next written at step 5121. With one drain step or three
+the memory steps and their addresses are the same.
+
+After a core reset the pointers restart together with the column count. The write side stays
+off for the first four memory steps, while no pending stage holds a word, and the first row
+after the reset has ``stored_valid`` low, as in every revision. What that row reads is stale
+and is not used as data.
+
+Three assertions in the RTL check the rules in every RTL simulation, outside the core reset:
+
+* ``one_access_per_bank``: no bank is read and written in the same step.
+* ``word_in_ring``: no enabled bank gets a word address past 426.
+* ``no_edge_after_read``: a bank is not enabled on the step after its read, while its capture
+  flops wait to load. This one is also off while ``scan_en`` is high.
+
+Floorplan
+---------
+
+Each row has three macros across and none turned. The left view's row is in the north and the
+right view's in the south, banks 0 to 2 from west to east, each with port 0's data pins
+towards the band. The first two macros of a row are a mirrored pair that shares one control
+channel, the port-1 faces of the second and third meet across the tie channel, and the third
+macro's control pins face a channel of their own at the east end. The south row is the north
+row mirrored top to bottom.
+
+.. list-table:: Compact rows and spaces, west to east (orientations in OpenDB's names)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Row
+     - Spaces and macros
+   * - north
+     - strip 20 um, bank 0 (MY), control channel 100 um, bank 1 (R0), tie channel 40 um,
+       bank 2 (MY), control channel 120 um
+   * - south
+     - strip 20 um, bank 0 (R180), control channel 100 um, bank 1 (MX), tie channel 40 um,
+       bank 2 (R180), control channel 120 um
+
+Both rows come to the same width::
+
+    width = 3 x 683.1 + 20 + 100 + 40 + 120 = 2,329.30 um
+
+The core is 2,329.44 um wide on the site grid. Without turned macros the band reaches the west
+and east edges over its whole height and spans the full core width. The taps, the port-1 tie
+cells, the soft placement blockages of the spaces and the buffers at the SRAMs' port-0 inputs
+are as in section "Floorplan". The data still runs west to east through the band: the input
+stages at its west end, each view's line-memory control and capture flops along its own macro
+row, the boundary detectors, disparity units and windows in the middle, and the alignment
+delay, blender and output stage at the east end. The register file sits under the north row's
+control channel and the clock root at the centre of the band.
+
+Band height and utilization
+---------------------------
+
+With no turned macros the placeable area is the band across the core width, and the outline
+follows from the cell area and the planned utilization::
+
+    band height = cell area / utilization / 2,329.30 um
+    core height = 2 x (416.54 + 20) um + band height = 873.08 um + band height
+
+The floorplan then snaps each SRAM row's top edge up to 0.8 um above a multiple of 6.9 um,
+puts the core on whole rows of 2.72 um and starts it at 10.12, 10.88 um. The die is the core
+with those margins on each side. Every rounding adds height, so utilization never rises.
+
+The compact netlist has 22,312 cells and 11,214 flops, 308,089 um2 after synthesis and
+378,244 um2 after scan replacement (run synth-compact). The 24 spare sets add 1,741.7 um2
+(72.57 um2 each), which gives 379,985.7 um2. The band is fixed once, before closure, for 46%
+of that area before the rounding: ``379,985.7 / 0.46 / 2,329.30 = 354.64`` um. The rounding
+puts the south row's top edge at 449.30 um and the north row's at 1,222.10 um, a band of
+356.26 um, and makes the core 2,329.44 x 1,232.16 um and the die 2,349.68 x 1,253.92 um.
+That is 2.946 mm2 at 1.874:1, 15.9% under 3,503,270 um2, with the netlist and the sets at
+45.8% of the 829,886 um2 placeable.
+
+.. list-table:: Compact outline by planned utilization, computed with the floorplan
+   script's rounding on the netlist of run synth-compact and the 24 spare sets
+   :header-rows: 1
+   :widths: 11 11 11 16 16 13 9 13
+
+   * - Utilization before rounding
+     - Band before rounding
+     - Band after rounding
+     - Core
+     - Die
+     - Die area
+     - Aspect
+     - Utilization after rounding
+   * - 44%
+     - 370.76 um
+     - 376.96 um
+     - 2,329.44 x 1,253.92 um
+     - 2,349.68 x 1,275.68 um
+     - 2,997,440 um2, over the goal
+     - 1.842
+     - 43.3%
+   * - 45%
+     - 362.52 um
+     - 363.16 um
+     - 2,329.44 x 1,240.32 um
+     - 2,349.68 x 1,262.08 um
+     - 2,965,484 um2
+     - 1.862
+     - 44.9%
+   * - 46% (chosen)
+     - 354.64 um
+     - 356.26 um
+     - 2,329.44 x 1,232.16 um
+     - 2,349.68 x 1,253.92 um
+     - 2,946,311 um2
+     - 1.874
+     - 45.8%
+   * - 48%
+     - 339.86 um
+     - 342.46 um
+     - 2,329.44 x 1,218.56 um
+     - 2,349.68 x 1,240.32 um
+     - 2,914,355 um2
+     - 1.894
+     - 47.6%
+
+At 44% the rounding alone pushes the die past the area goal. 45% stays 11,516 um2 under it,
+and 46% stays 30,689 um2 under it while its 45.8% after the rounding leaves 2.2 points below
+the limit of 48%. The final netlist after scan, with the spare sets, must stay at or under 48%
+of the placeable area of the compact layout (398,345 um2), as the project's utilization check
+measures it. That leaves 18,360 um2, 4.8% of the figure above, for changes before closure.
+
+Pins, power grid and clock
+--------------------------
+
+Every pin keeps its edge and its order along that edge from the metal revision, with new
+coordinates from the floorplan script's rule. The band meets the west and east edges from
+449.30 to 805.56 um. West and east pins are on met3 at a pitch of 1.36 um, north and south
+pins on met2 at 0.92 um, as before. A project check compares the order along each edge with
+the metal revision's DEF.
+
+.. list-table:: Pins of the compact outline, computed with the pin rule of the floorplan script
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Interface
+     - Pins
+     - Edge
+     - Place along the edge
+   * - left view
+     - 32
+     - west, upper half of the band
+     - 695.30 to 737.46 um
+   * - right view
+     - 32
+     - west, lower half of the band
+     - 517.14 to 559.30 um
+   * - output
+     - 25
+     - east
+     - 610.98 to 643.62 um
+   * - register port
+     - 77
+     - north, in the north row's control channel (713.22 to 813.22 um)
+     - 728.41 to 798.33 um
+   * - clock, reset, test
+     - 21
+     - south, in the south row's tie channel (1,496.32 to 1,536.32 um)
+     - 1,507.19 to 1,525.59 um
+
+The power grid keeps the met4 and met5 straps and pitches of section "Power grid". With no
+turned macro there are no ring pairs, so no met5 strap needs an offset to clear one. The
+static IR drop counts 5 mW for each of the six SRAMs (30 mW).
+
+The clock root stays at the centre of the band with the same tree settings. The ``clk`` pin
+now lies about 340 um east of the band's centre, so the clock runs about 450 um up the tie
+channel and 340 um west to the root, and the tree then reaches about 1,165 um to either end
+of the band, against 140 um and 1,360 um on the earlier outline. The insertion delay is
+measured on the routed layout at ss and ff against the 3.5 ns limit.
+
+Spare cells
+-----------
+
+The 24 spare sets of the low-power revision stay, in two rows of 12 at a quarter and three
+quarters of the band's height, staggered by half a pitch, and the spare stage's check that no
+point of the band is farther than 155 um from a set stays. The old pitch of 227 um spans
+2,724 um, past the compact core. The core width over 12 (194.1 um) with the earlier offsets of
+a quarter and three quarters of a pitch does not serve either. The band's north-west corner is
+then 167.1 um from the nearest set and its south-east corner about 163 um, because no turned
+macro takes those corners as on the earlier outline, whose farthest point was 146.6 um.
+
+The pitch is therefore the core width over 11.65, 199.95 um, and the two rows are centred on
+the core. The sites of the first set of the south row and of the last set of the north row lie
+15.0 um inside the core's west and east edges. Computed with the stage's own placement and
+measure on the outline above, the farthest point of the band is then 141.5 um from a set, at
+the band's north-west corner.
+
+Power
+-----
+
+The goals are 74 mW in all and 34 mW of logic on the workload at ``tt_025C_1v80``. The
+low-power revision drew 80.9 mW in all and 32.7 mW in the logic (run lp-signoff), which leaves
+48.2 mW for its eight SRAMs, 40 mW assumed and 8.2 mW of Liberty power. Each memory step clocks
+two banks of a view in both designs, so the six SRAMs should draw about the same 8.2 mW of
+Liberty power on top of the 30 mW assumed for them. The logic is the low-power revision's apart from the
+metal patch and the line memories. That gives an estimate of about 71 mW in all and about
+33 mW of logic, about 1.3 mW under its goal. Sign-off's power check on the routed layout gives
+the figures that count.
+
+Checks
+------
+
+The derivative is checked as follows.
+
+* The three assertions of the line memory are active in every bench run of the derivative.
+* Bench cases put one, two and three drain steps between a flush row and the next frame, with
+  the assertions on.
+* A cycle comparison of the compact derivative against the metal revision runs the 12 bench
+  runs on both and compares every port in every cycle. A bad copy of the compact line memory,
+  with one bank's word address off by one, must make it fail.
+* Sign-off of ``romansh_vse_compact`` with its own limits, together with the project's checks
+  of the compact layout: utilization against 48%, the pin order against the metal revision's
+  DEF and the spare sets' reach.
+
+What stays thin or unchecked
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Item
+     - Margin
+     - Note
+   * - Spare-set reach
+     - 141.5 um against 155 um
+     - Computed from the spare stage's placement rule on the planned outline. The layout's
+       figure comes from the spare stage.
+   * - Logic power on the workload at tt
+     - about 1.3 mW under 34 mW
+     - An estimate from the low-power revision's figures. The layout decides it.
+   * - Read data of a bank on its capture step
+     - no edge by construction
+     - The 1 ns drop is not in the macro's Liberty view, so only the RTL assertion checks the
+       rule, in simulation.
+   * - Paths through the SRAMs
+     - estimate
+     - The macro has a typical-only timing view, so these slacks are estimates.
+   * - Utilization after scan with the 24 spare sets
+     - 18,360 um2 under 48%
+     - 45.8% on the netlist of run synth-compact.
