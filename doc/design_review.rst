@@ -29,7 +29,12 @@ no fault of the function, and three of the plan's statements untrue of the layou
 to F13 come from a review of the specification's fast grade section before the grade's RTL
 changes, by one reviewer with the requirements and the plan alone. The reviewer recomputed
 every figure of the section and checked the restructured depth compare against the old one
-over all 2^24 pairs of depths and thresholds.
+over all 2^24 pairs of depths and thresholds. Rows C1 to C4 come from a review of the
+compact derivative's plan and draft limits before they were locked, by one reviewer with the
+requirements, the plan, the draft limits and the built design's documents. Rows D1 to D7 come
+from a review of the specification's compact derivative section before the derivative's RTL,
+by one reviewer with the requirements and the specification alone, who recomputed every
+figure of the section and both tables of memory steps.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +501,110 @@ over all 2^24 pairs of depths and thresholds.
    * - F13
      - Wording: the window enable's target for a dropped source, the rule for a chain end,
        the register port in the budget table, and that no exception is added.
+     - wording
+     - Fixed in the section.
+     - None.
+   * - C1
+     - Column x in bank x mod 3 with the write a fixed four steps after the read clocks the
+       bank just read on its capture step (column 10 read from bank 1, column 7 written to
+       bank 1 on the next step). With x mod 3 every fixed lag fails one rule: 3k collides in
+       a row, 3k + 2 at the row turn, 3k + 1 on the capture step.
+     - high
+     - The specification states the rule of no edge on a bank at its capture step beside
+       one access per bank per step, and maps the memory as a ring of 1,281 words in memory
+       steps: write at m mod 1281, read at (m + 5) mod 1281, bank a mod 3.
+     - The line memory's three assertions in every RTL run, the bank rules at the macro's
+       pins in every run that sign-off makes and in the gate-level runs (``make
+       compact_assertions_bad``, ``make bank_rules_bad``), and ``make compare_compact``.
+   * - C2
+     - A lag counted in datapath steps collides after two drain steps: the flush row reads
+       columns 1276 to 1279, two drain steps follow, and column 0 of the next frame would be
+       read from bank 0 while column 1278 is written there.
+     - medium
+     - The mapping is counted in memory steps, and any number of drain steps may fall
+       between them.
+     - ``make compact_drain``: runs with one, two and three drain steps between a flush row
+       and the next frame, with the assertions on.
+   * - C3
+     - At 44% the band is 370.8 um and the die, with the rounding, 2,349.7 x 1,271.0 um
+       (2.986 mm2), over the goal; 2,980,000 um2 is 14.94% under 3,503,270 um2.
+     - medium
+     - The band is fixed once for about 45 to 46% of the measured compact netlist with the
+       rounding included, and the locked goal is at most 2,977,000 um2.
+     - The outline table of the specification and sign-off's goals on
+       ``romansh_vse_compact``; ``make own_checks_compact`` (utilization at or under 48%).
+   * - C4
+     - Twelve sets a row at 227 um span 2,724 um, and the compact band is about 2,329 um
+       wide, so about two sets a row land past the east edge.
+     - medium
+     - The pitch follows the core width with the same stagger, and the 155 um check stays.
+       At the core width over 12 the band's north-west and south-east corners were 167 um
+       from a set on the first compact placement, so the pitch is the core width over 11.65
+       and the rows are centred (row D5).
+     - The spare stage's reach check on the compact layout.
+   * - D1
+     - The ring returns the live word of memory step m - 1280 whatever the column count
+       says, so a row that ended after fewer than 1,280 memory steps, followed by a row with
+       a valid stored side, would read every column from its neighbour.
+     - medium
+     - The specification states the invariant (outside a core reset, the column count is the
+       number of memory steps since the reset, modulo 1,280) and shows it from the step
+       control: every memory step advances the count by one modulo 1,280 in RUN, PAD, FLUSH
+       and TAIL, and marker errors and drops only change which cycles are memory steps.
+     - The invariant checked in every cycle of the drain-step bench, and ``make
+       compare_compact`` over the 12 runs, whose ``markers``, ``frames`` and ``core_reset``
+       runs hold marker errors, drops and resets in mid-row.
+   * - D2
+     - A copy with one bank's word address off by one for reads and writes alike is
+       invisible at the ports, since the bank's single port moves both together, so it
+       cannot show that the comparison catches a bad mapping. The drain-step cases left out
+       no drain step, many drain steps, stalls on the capture step and a reset among drain
+       steps.
+     - medium
+     - The comparison's bad copy shifts one bank's read word address alone. The drain-step
+       bench adds an overlapped tail row, 100 drain steps, stalls on the capture step and a
+       core reset among drain steps.
+     - ``make compare_compact_bad``; ``make compact_drain``.
+   * - D3
+     - The read and write pointers were two free counters. A state that normal operation
+       never reaches (bank 3, a word past 426, or two pointers not five apart), which scan or
+       an upset can leave, would break both rules until the next core reset.
+     - low
+     - The read pointer is derived from the write pointer and is five addresses ahead in
+       every state, and the write pointer runs on from a bank code of 3 or a word past 426
+       to bank 0, word 0 within three memory steps.
+     - The RTL (line memory, ring pointers); the four-state reset check; the scan shift
+       simulation.
+   * - D4
+     - The outline is sized at 46%, where the base outline was sized at 44% at RTL freeze
+       and left room to 48%; the derivative keeps 4.8% of room, not 9.1%.
+     - medium
+     - The derivative carries the final function from its first RTL, so it needs no room
+       for later units, and the 44% target yields to the locked area goal (2,997,440 um2 at
+       44%). The band is fixed on the netlist of the RTL that is signed off, and the 48%
+       limit stays.
+     - The project's utilization check on the compact layout and sign-off's area and aspect
+       goals.
+   * - D5
+     - The spare stage's 10 um grid misses the band's top row and east column, so the true
+       north-west and south-east corners are 145.4 um from a set, not 141.5 um.
+     - low
+     - The specification quotes 145.4 um for the corners computed exactly, beside the
+       stage's 141.5 um on its grid; the margin to 155 um is 9.6 um.
+     - The spare stage's reach check on the compact layout.
+   * - D6
+     - The marks of the last three FLUSH columns leave the boundary unit on drain steps,
+       while the pending stages hold, so the words written on the next frame's first memory
+       steps may carry other marks.
+     - low
+     - The specification states it and why it is safe: those words belong to the flush row,
+       which is read only by the next frame's row 0, whose stored side is invalid. The
+       four-bank memory does the same.
+     - ``make compare_compact`` and ``make compact_drain`` (every port alike).
+   * - D7
+     - Wording: the spare set's area (72.57 against 71.3 um2 in the spare section), where
+       the read pointer wraps in the first table, the earlier die area (3,503,272 um2), and
+       the clock trunk's length.
      - wording
      - Fixed in the section.
      - None.

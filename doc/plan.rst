@@ -1250,7 +1250,7 @@ Spare cells
 The 1.1 patch took 25 flops and 98 logic cells, most of them a22o, a32o, nand2, a21oi and
 inverters, and its repair took 11 buffers. A spare set holds one flop (dfxtp_1), one mux2_1,
 one a22o_1, one a21oi_1, two nand2_1, one nor2_1, two inv_2, one buf_2 and one tie cell
-(conb_1): 71.3 um2. Its inputs, the flop's clock among them, are tied low by the set's tie
+(conb_1): 72.6 um2 (1,742 um2 for the 24 sets, as the spare stage reports). Its inputs, the flop's clock among them, are tied low by the set's tie
 cell and its outputs are left open, so a set draws leakage only. A tied clock keeps the
 flop off the tree and out of the scan chains; a change that uses the flop joins it to the
 nearest leaf of its clock, as the 1.1 patch did with new flops. The sets are named
@@ -1263,7 +1263,7 @@ in the layout) and stops beyond 155 um.
 They are fixed and marked don't-touch, so repair and hold fixing keep them.
 
 The area limit cuts the sets down. The revision's netlist is at 47.7% after scan, and 24
-sets of 71.3 um2 bring it to 47.95% of the 48% limit, so each set holds one flop where the
+sets of 72.6 um2 bring it to 47.95% of the 48% limit, so each set holds one flop where the
 1.1 patch's proportion would give it two, and no a32o.
 
 Metal revision
@@ -1744,9 +1744,16 @@ the step that reads column x writes column x - L.
 The compact line memory therefore addresses each view's memory as a ring of 1,281 words
 counted in memory steps. Drain steps and stalls do not advance it. Memory step m writes ring
 address m mod 1281 and reads ring address (m + 5) mod 1281, and ring address a is bank a mod 3
-at word a div 3, so each bank uses words 0 to 426. Both pointers are counters of a bank and a
-word that advance on every memory step. A core reset sets the write pointer to bank 0, word 0,
-and the read pointer to bank 2, word 1 (ring address 5). The live word of the column read at
+at word a div 3, so each bank uses words 0 to 426. The write pointer is a counter of a bank
+and a word that advances on every memory step, and a core reset sets it to bank 0, word 0. The
+read pointer is derived from it: bank (b + 2) mod 3, and word w + 1 from bank 0 or w + 2 from
+banks 1 and 2, less 427 past the ring's end. The two are five ring addresses apart in every
+state, not only in the states that a reset reaches, and the read pointer is bank 2, word 1
+(ring address 5) after a reset. A bank code of 3 or a word past 426, which only scan or an
+upset can leave in the write pointer, runs on to bank 0, word 0 within three memory steps,
+since the counter wraps from any bank code of 2 or more and from any word of 426 or more;
+both rules hold meanwhile, and the words past 426 that it may address are unused words of the
+macro. The live word of the column read at
 step m waits in four pending stages and is written at step m + 4. The boundary marks of that
 column reach the line memory three memory steps after its read, as in the four-bank memory,
 and wait one step more. The column count no longer addresses the memory, and a column's word
@@ -1764,9 +1771,13 @@ The rules hold for this mapping in memory steps as follows.
    step after the read. That step may be a drain step, which clocks no bank, and it may come
    after any number of stalls, which clock nothing, because a bank's gate opens only on a step
    that accesses it.
-#. Every column reads what it wrote one row earlier. Rows are always 1,280 memory steps,
-   because the column count advances on every memory step and runs from 0 to 1279 in RUN,
-   PAD, FLUSH and TAIL alike (section "Rows, frames and steps"). The read of column x at
+#. Every column reads what it wrote one row earlier. Rows are always 1,280 memory steps.
+   Outside a core reset, the column count is the number of memory steps since the reset,
+   modulo 1,280: the step control advances it by one on every memory step, from 1279 (or any
+   count past it) to 0, in the run, pad, flush and tail phases alike, and nothing else sets it
+   but a core reset (sections "Rows, frames and steps" and "Frame end and the tail row").
+   Marker errors, drops and the lost-eof rule change which cycles are memory steps and what
+   the live side carries, never how the count advances. The read of column x at
    step m is of ring address m + 5, last written at step m + 5 - 1281 = (m - 1280) + 4. That
    is the write of the live word of column x one row earlier.
 #. No word is read after it is overwritten. Ring address m + 5 is written at step m - 1276 and
@@ -1781,7 +1792,8 @@ The rules hold for this mapping in memory steps as follows.
    is registered as before. The latency seen at the ports does not change.
 
 The first table follows frame A across the turn from row A1 to row A2, with both inputs always
-ready and A0 started at the first step after a core reset. Both pointers wrap inside it.
+ready and A0 started at the first step after a core reset. The write pointer wraps inside it;
+the read pointer wrapped five steps earlier.
 
 =========== ============ ================= ================= ===================
 Memory step Live column  Read address      Write address     Word written
@@ -1825,12 +1837,28 @@ off for the first four memory steps, while no pending stage holds a word, and th
 after the reset has ``stored_valid`` low, as in every revision. What that row reads is stale
 and is not used as data.
 
+The boundary marks leave the boundary unit on steps, drain steps included, while the pending
+stages advance on memory steps only. The marks that come out on the drain steps after a flush
+row are therefore written with other words of that row, in the compact memory as in the
+four-bank memory, which writes the marks present on each memory step just as the compact
+memory does one step later. Those words belong to the flush row, which only the next frame's
+row 0 reads, with its stored side invalid, so no port sees them.
+
 Three assertions in the RTL check the rules in every RTL simulation, outside the core reset:
 
 * ``one_access_per_bank``: no bank is read and written in the same step.
 * ``word_in_ring``: no enabled bank gets a word address past 426.
 * ``no_edge_after_read``: a bank is not enabled on the step after its read, while its capture
   flops wait to load. This one is also off while ``scan_en`` is high.
+
+The RTL's assertions do not reach a netlist. At the macro's pins two of the rules show, and a
+checker bound into every instance of the macro's model checks them in every run that sign-off
+makes of the derivative, RTL and gate-level alike, once ``rst_n`` has been low and then high
+for four ``clk`` edges and while ``scan_en`` is low: no selected edge at a word past 426, and no
+rising edge on a bank in the ``clk`` cycle after its read. The second sees a capture step only
+when no stall comes between the read and the capture; one access per bank per step has no form
+at the pins. What the pins do not show rests on the RTL's assertions and on the proof of the
+netlist against the RTL.
 
 Floorplan
 ---------
@@ -1887,7 +1915,8 @@ The compact netlist has 22,312 cells and 11,214 flops, 308,089 um2 after synthes
 of that area before the rounding: ``379,985.7 / 0.46 / 2,329.30 = 354.64`` um. The rounding
 puts the south row's top edge at 449.30 um and the north row's at 1,222.10 um, a band of
 356.26 um, and makes the core 2,329.44 x 1,232.16 um and the die 2,349.68 x 1,253.92 um.
-That is 2.946 mm2 at 1.874:1, 15.9% under 3,503,270 um2, with the netlist and the sets at
+That is 2.946 mm2 at 1.874:1, 15.9% under the 3,503,272 um2 of the earlier outline
+(2,746.20 x 1,275.68 um; the goal's text rounds it to 3,503,270), with the netlist and the sets at
 45.8% of the 829,886 um2 placeable.
 
 .. list-table:: Compact outline by planned utilization, computed with the floorplan
@@ -1986,7 +2015,8 @@ static IR drop counts 5 mW for each of the six SRAMs (30 mW).
 
 The clock root stays at the centre of the band with the same tree settings. The ``clk`` pin
 now lies about 340 um east of the band's centre, so the clock runs about 450 um up the tie
-channel and 340 um west to the root, and the tree then reaches about 1,165 um to either end
+channel to the band's south edge, about 178 um on to the root at the band's centre height and
+340 um west to it, and the tree then reaches about 1,165 um to either end
 of the band, against 140 um and 1,360 um on the earlier outline. The insertion delay is
 measured on the routed layout at ss and ff against the 3.5 ns limit.
 
@@ -2002,10 +2032,17 @@ then 167.1 um from the nearest set and its south-east corner about 163 um, becau
 macro takes those corners as on the earlier outline, whose farthest point was 146.6 um.
 
 The pitch is therefore the core width over 11.65, 199.95 um, and the two rows are centred on
-the core. The sites of the first set of the south row and of the last set of the north row lie
-15.0 um inside the core's west and east edges. Computed with the stage's own placement and
-measure on the outline above, the farthest point of the band is then 141.5 um from a set, at
-the band's north-west corner.
+the core by their sites. The site of the first set of the south row lies 15.0 um inside the
+core's west edge. A set is a line of eleven cells about 31 um long, so a line that would run
+past the core's east edge ends at it, which moves the last set of the north row about 17 um
+west. On its 10 um grid the spare stage then measures the farthest point of the band at
+141.5 um from a set, at the band's north-west corner; computed exactly at the corners, which
+the grid misses by a few microns, it is 145.4 um, 9.6 um inside the limit.
+
+The outline is sized at 46% where the base outline was sized at 44% at RTL freeze. The base
+outline left room for the final revision's unit and later changes, and the derivative carries
+the final function from its first RTL. At 44% the rounding alone puts the die at 2,997,440
+um2, past the locked area goal, so the goal decides, and the 48% limit stays.
 
 Power
 -----
@@ -2024,12 +2061,18 @@ Checks
 
 The derivative is checked as follows.
 
-* The three assertions of the line memory are active in every bench run of the derivative.
-* Bench cases put one, two and three drain steps between a flush row and the next frame, with
-  the assertions on.
+* The three assertions of the line memory are active in every RTL run of the derivative, and
+  the checker at the macro's pins in every run that sign-off makes of it, gate-level runs
+  included. Each is seen to fire on a bad copy of the line memory.
+* A bench of the project's own puts one, two and three drain steps between a flush row and
+  the next frame, and also none (an overlapped tail row), many, stalls on the capture step and
+  a core reset among drain steps, with the assertions on and the column invariant checked in
+  every cycle.
 * A cycle comparison of the compact derivative against the metal revision runs the 12 bench
   runs on both and compares every port in every cycle. A bad copy of the compact line memory,
-  with one bank's word address off by one, must make it fail.
+  with one bank's read word address off by one, must make it fail. A copy with one bank's
+  word address off by one for reads and writes alike is invisible at the ports, since the
+  bank's single port moves both together; the ``word_in_ring`` assertion catches it.
 * Sign-off of ``romansh_vse_compact`` with its own limits, together with the project's checks
   of the compact layout: utilization against 48%, the pin order against the metal revision's
   DEF and the spare sets' reach.
@@ -2045,7 +2088,7 @@ What stays thin or unchecked
      - Margin
      - Note
    * - Spare-set reach
-     - 141.5 um against 155 um
+     - 145.4 um at the corners against 155 um
      - Computed from the spare stage's placement rule on the planned outline. The layout's
        figure comes from the spare stage.
    * - Logic power on the workload at tt
@@ -2053,8 +2096,9 @@ What stays thin or unchecked
      - An estimate from the low-power revision's figures. The layout decides it.
    * - Read data of a bank on its capture step
      - no edge by construction
-     - The 1 ns drop is not in the macro's Liberty view, so only the RTL assertion checks the
-       rule, in simulation.
+     - The 1 ns drop is not in the macro's Liberty view, so only the RTL assertion and the
+       checker at the macro's pins check the rule, in simulation; the pins show it only when
+       no stall comes between the read and the capture.
    * - Paths through the SRAMs
      - estimate
      - The macro has a typical-only timing view, so these slacks are estimates.
