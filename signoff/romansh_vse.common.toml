@@ -14,11 +14,6 @@ sdc = ["$constraints/func.sdc"]
 name = "shift"
 sdc = ["$constraints/shift.sdc"]
 
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
 # The kit's SRAM view limits the address inputs to a 0.04 ns slew, which no cell of
 # sky130_fd_sc_hd drives; they are held to the SDC's design limit (see the constraints).
 [[timing.macro_pin]]

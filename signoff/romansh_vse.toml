@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat level romansh_vse
-include = ["signoff/romansh_vse.limits.toml", "signoff/romansh_vse.common.toml"]
+include = ["signoff/romansh_vse.limits.toml", "signoff/romansh_vse.common.toml", "signoff/romansh_vse.sram.toml"]
 name = "romansh_vse$suffix"
 design = "$design"
 

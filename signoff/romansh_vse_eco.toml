@@ -1,6 +1,6 @@
 # Sign-off configuration of the ECO revision of romansh_vse: the final revision of release 1.0
 # with the fill limit, patched on its routed database
-include = ["signoff/romansh_vse.limits.toml", "signoff/romansh_vse.common.toml"]
+include = ["signoff/romansh_vse.limits.toml", "signoff/romansh_vse.common.toml", "signoff/romansh_vse.sram.toml"]
 name = "romansh_vse-eco"
 design = "$design"
 

@@ -1,7 +1,7 @@
 # Sign-off configuration of the metal revision of romansh_vse: the low-power revision with the
 # output stall bit and revision 0x03, made on its routed database with spare cells and metal
 # alone
-include = ["signoff/romansh_vse_low_power.limits.toml", "signoff/romansh_vse.common.toml"]
+include = ["signoff/romansh_vse_low_power.limits.toml", "signoff/romansh_vse.common.toml", "signoff/romansh_vse.sram.toml"]
 name = "romansh_vse_metal"
 design = "$design"
 
