@@ -298,6 +298,47 @@ equiv_fast_metal_bad: synth_metal
 mutants_fast: metal_src
 	signoff run $(SIGNOFF_FAST) --only coverage,mutants --out build/signoff_mutants_fast -j $(SIGNOFF_CORES)
 
+# Compact derivative: the metal revision's function from the low-power RTL with the metal
+# patches, each view's line memory in three banks (rtl_compact/), laid out through the whole
+# flow in an outline of its own at 75 MHz. Its bench is the metal revision's.
+COMPACT_DESIGN := designs/$(TOP)_compact.json
+RTL_COMPACT := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))')
+SYNTH_COMPACT_DIR := build/synth_compact
+FLOW_COMPACT := build/flow_compact
+SIGNOFF_COMPACT := signoff/$(TOP)_compact.toml
+
+.PHONY: synth_compact lint_compact placed_compact layout_compact equiv_placed_compact early_compact
+.PHONY: bench_compact mutants_compact
+
+synth_compact: metal_src
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_COMPACT_DIR) RTL="$(RTL_COMPACT)"
+
+lint_compact: metal_src
+	$(LINT) $(TOP) $(RTL_COMPACT)
+
+COMPACT_LAYOUT := FLOW=$(FLOW_COMPACT) SYNTH_DIR=$(SYNTH_COMPACT_DIR) RTL="$(RTL_COMPACT)" \
+                  REVISION_SETTINGS=flow/settings_compact.tcl
+
+placed_compact: synth_compact
+	$(MAKE) flow $(COMPACT_LAYOUT)
+
+layout_compact: synth_compact
+	$(MAKE) layout $(COMPACT_LAYOUT)
+
+equiv_placed_compact: placed_compact
+	$(MAKE) equiv_placed $(COMPACT_LAYOUT) EQ_DIR=build/eq_compact
+
+early_compact: placed_compact
+	$(MAKE) $(FLOW_COMPACT)/6_place_repair.def $(COMPACT_LAYOUT)
+	signoff run $(SIGNOFF_COMPACT) --early $(FLOW_COMPACT)/6_place_repair.def --out build/signoff_early_compact \
+	  -j $(SIGNOFF_CORES)
+
+bench_compact: metal_src
+	signoff run $(SIGNOFF_COMPACT) --only lock,design,bench --out build/signoff_bench_compact -j $(SIGNOFF_CORES)
+
+mutants_compact: metal_src
+	signoff run $(SIGNOFF_COMPACT) --only coverage,mutants --out build/signoff_mutants_compact -j $(SIGNOFF_CORES)
+
 # Setup paths by class, at the slow corner: a routed layout with the parasitics of a sign-off
 # run, or a placed one with wires estimated from placement
 PATH_CLASSES = timeout $(CHECK_TIMEOUT) $(PNR) scripts/path_classes.tcl
@@ -464,7 +505,7 @@ early: $(PLACED).def
 
 # Placed design against the floorplan and scan targets, and the check's own bad input
 check_layout: $(PLACED).def
-	python3 scripts/check_layout.py $(PLACED).def
+	python3 scripts/check_layout.py $(PLACED).def $(addprefix --settings ,flow/settings.tcl $(REVISION_SETTINGS))
 
 check_layout_bad:
 	@mkdir -p build
@@ -550,6 +591,85 @@ own_checks_fast:
 	    --spares --name fast || status=1; \
 	  python3 scripts/compare_revisions.py $(FLOW)/final.def $(FLOW_FAST)/final.def || status=1; \
 	  exit $$status
+
+# The compact derivative: its own checks, its utilization with the spare cells in its own
+# outline, and its pins' edges and order against the metal revision's
+COMPACT_ARGS := $(COMPACT_LAYOUT) DESIGN=$(COMPACT_DESIGN) SIGNOFF_OUT=build/signoff/$(TOP)_compact \
+                OWN=build/own/compact VIEWS=build/views/compact
+COMPACT_SETTINGS := --settings flow/settings.tcl --settings flow/settings_compact.tcl
+
+.PHONY: own_checks_compact views_compact check_layout_compact pin_edges_compact pin_edges_bad
+
+own_checks_compact:
+	status=0; \
+	  $(MAKE) revision_checks $(COMPACT_ARGS) || status=1; \
+	  python3 scripts/utilization.py $(FLOW_COMPACT)/final.def --base $(SYNTH_COMPACT_DIR)/$(TOP).v \
+	    --final $(SYNTH_COMPACT_DIR)/$(TOP).v --spares --name compact $(COMPACT_SETTINGS) || status=1; \
+	  $(MAKE) pin_edges_compact || status=1; \
+	  exit $$status
+
+check_layout_compact: placed_compact
+	$(MAKE) check_layout $(COMPACT_LAYOUT)
+
+# Pins of the compact layout on the metal revision's edges in its order. The layout is the
+# final one once it is built, else the placed one.
+COMPACT_DEF = $(if $(wildcard $(FLOW_COMPACT)/final.def),$(FLOW_COMPACT)/final.def,$(FLOW_COMPACT)/6_place_repair.def)
+
+pin_edges_compact:
+	python3 scripts/pin_edges.py $(COMPACT_DEF) --reference $(FLOW_METAL)/final.def
+
+# The bad input: the compact layout with the first two west pins' places swapped, which must fail
+PIN_EDGES_BAD := build/own/compact/pin_edges_bad
+
+pin_edges_bad:
+	@mkdir -p $(PIN_EDGES_BAD)
+	python3 tests/cases/pin_edges_swap/swap_pins.py $(COMPACT_DEF) left_y[0] left_y[1] \
+	  --out $(PIN_EDGES_BAD)/layout.def
+	if python3 scripts/pin_edges.py $(PIN_EDGES_BAD)/layout.def --reference $(FLOW_METAL)/final.def \
+	  > $(PIN_EDGES_BAD).log 2>&1; then echo "pin_edges passed two swapped pins"; exit 1; fi
+	grep -q '^FAIL pin edges against .*west edge, place [0-9]*: left_y\[[01]\], the reference has left_y\[[01]\]' \
+	  $(PIN_EDGES_BAD).log
+	@echo "pin_edges fails on two swapped west pins, as it should"
+
+# The bank rules at the macro's pins, seen to fire on two bad copies of the compact line memory
+# whose own assertions are taken out, so that only the checker bound into the macro's model can
+# stop the run: the write pointer running to word 427 before it wraps, and the read pointer four
+# addresses ahead of the write pointer, so that a bank is written in the cycle after its read.
+BANK_RULES_BAD := build/own/compact/bank_rules_bad
+BANK_RULES_RUN := +test=workload +case_root=tests/cases/final
+
+.PHONY: bank_rules_bad
+
+bank_rules_bad: metal_src
+	rm -rf $(BANK_RULES_BAD)
+	@mkdir -p $(BANK_RULES_BAD)
+	for fault in word_427 read_ahead_4; do \
+	  case $$fault in \
+	    word_427) edit='s/\(write_word >= LAST_WORD\) \? 9.d0/(write_word >= 9'"'"'d427) ? 9'"'"'d0/' ;; \
+	    read_ahead_4) edit='s/\(write_bank == 2.d0\) \? 10.d1 : 10.d2/(write_bank == 2'"'"'d2) ? 10'"'"'d2 : 10'"'"'d1/; s/2.d0: *read_bank = 2.d2;/2'"'"'d0: read_bank = 2'"'"'d1;/; s/2.d1: *read_bank = 2.d0;/2'"'"'d1: read_bank = 2'"'"'d2;/; s/default: read_bank = 2.d1;/default: read_bank = 2'"'"'d0;/' ;; \
+	  esac; \
+	  mkdir -p $(BANK_RULES_BAD)/$$fault; \
+	  sed -E "$$edit" rtl_compact/vse_line_memory.sv | sed '/^  \/\/ Checks$$/,/^  end$$/d' \
+	    > $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; \
+	  if cmp -s rtl_compact/vse_line_memory.sv $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; then \
+	    echo "the $$fault copy equals the line memory"; exit 1; fi; \
+	  ! grep -q 'assert' $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] if f.endswith("rtl_compact/vse_line_memory.sv") else f for f in d["files"]]; \
+	    d["bench"]["plusargs"] = [sys.argv[3]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+	    $(COMPACT_DESIGN) $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv '$(BANK_RULES_RUN)' \
+	    $(BANK_RULES_BAD)/$$fault/design.json; \
+	  sed -e 's|^design = "designs/$(TOP)_compact.json"|design = "$(BANK_RULES_BAD)/'$$fault'/design.json"|' \
+	    $(SIGNOFF_COMPACT) > $(BANK_RULES_BAD)/$$fault/config.toml; \
+	  grep -q "$(BANK_RULES_BAD)/$$fault/design.json" $(BANK_RULES_BAD)/$$fault/config.toml; \
+	  if signoff run $(BANK_RULES_BAD)/$$fault/config.toml --only design,bench --out $(BANK_RULES_BAD)/$$fault/run \
+	    -j $(SIGNOFF_CORES) > $(BANK_RULES_BAD)/$$fault.log 2>&1; then \
+	    echo "the bench passed the $$fault copy"; exit 1; fi; \
+	done
+	grep -lq 'bank rules: .* selected at word 427, past 426' $(BANK_RULES_BAD)/word_427/run/bench/*.log
+	grep -lq 'bank rules: .* selected [0-9.]* ns after its read, in the capture cycle' \
+	  $(BANK_RULES_BAD)/read_ahead_4/run/bench/*.log
+	@echo "the bank rules at the macro's pins fire on both bad copies, as they should"
 
 own_checks_metal:
 	status=0; \
@@ -807,6 +927,10 @@ views_metal: views_lp
 views_fast: views_lp
 	$(MAKE) views $(FAST_ARGS) VIEW_REFERENCE=build/views/low_power/$(TOP).lef
 
+# The compact derivative has an outline of its own, so its abstract has no reference.
+views_compact:
+	$(MAKE) views $(COMPACT_ARGS)
+
 # The README's picture: the final revision's layout, scaled
 picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png $(FLOW_METAL)/metal.png \
          $(FLOW_FAST)/final.png
@@ -830,7 +954,7 @@ $(FLOW_LP)/spares.png: $(FLOW_LP)/final.def flow/spares_picture.tcl
 
 # Every revision, one whole sign-off run at a time. The own checks, the cycle comparisons and
 # the views follow whatever the command's verdict, so that every miss shows.
-signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast
+signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast layout_compact
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(FINAL_VARIANT) -j $(SIGNOFF_CORES) || status=1; \
@@ -838,11 +962,14 @@ signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast
 	  signoff run $(SIGNOFF_LP) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_METAL) -j $(SIGNOFF_CORES) || status=1; \
 	  signoff run $(SIGNOFF_FAST) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(SIGNOFF_COMPACT) -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) -k own_checks || status=1; \
 	  $(MAKE) -k own_checks_eco || status=1; \
 	  $(MAKE) -k own_checks_lp || status=1; \
 	  $(MAKE) -k own_checks_metal || status=1; \
 	  $(MAKE) -k own_checks_fast || status=1; \
+	  $(MAKE) -k own_checks_compact || status=1; \
+	  $(MAKE) pin_edges_bad || status=1; \
 	  $(MAKE) gds_base_layers_bad || status=1; \
 	  $(MAKE) -k compare_lp compare_eco_final compare_metal compare_fast || status=1; \
 	  $(MAKE) views || status=1; \
@@ -851,6 +978,7 @@ signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast
 	  $(MAKE) views_lp || status=1; \
 	  $(MAKE) views_metal || status=1; \
 	  $(MAKE) views_fast || status=1; \
+	  $(MAKE) views_compact || status=1; \
 	  exit $$status
 
 # Cycle-by-cycle comparison of two revisions' output ports over every run of a bench. The ECO

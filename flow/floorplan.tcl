@@ -114,8 +114,8 @@ proc view_macros {prefix} {
       lappend found [$inst getName]
     }
   }
-  if {[llength $found] != 4} {
-    error "expected 4 SRAMs under $prefix, found [llength $found]"
+  if {[llength $found] != $::sram_per_view} {
+    error "expected $::sram_per_view SRAMs under $prefix, found [llength $found]"
   }
   return [lsort -dictionary $found]
 }
@@ -364,7 +364,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-set macro_area [expr {8 * $sram_width * $sram_height}]
+set macro_area [expr {[llength $placed] * $sram_width * $sram_height}]
 set placeable [expr {($band_high - $band_low) * ($core_ux - $core_lx)}]
 foreach box $turned_boxes {
   lassign $box side x1 y1 x2 y2

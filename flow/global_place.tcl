@@ -33,8 +33,14 @@ foreach entry [dict get $rows turned] {
     set intrusion [expr {$intrusion + ($x2 + $macro_halo - $core_lx) * ($y2 + $macro_halo - $band_low)}]
   }
 }
-if {$turned_north == "" || $turned_south == ""} {
-  error "expected a turned macro in each SRAM row"
+# An outline without turned macros (the compact derivative's) has the band reach both edges
+# over its whole height: the east end then runs to the north-east corner and the right
+# view's input stage starts at the band's south edge.
+if {$turned_north == "" && $turned_south == ""} {
+  set turned_north [list $core_ux $band_high $core_ux $band_high]
+  set turned_south [list $core_lx $band_low $core_lx $band_low]
+} elseif {$turned_north == "" || $turned_south == ""} {
+  error "expected a turned macro in each SRAM row, or none"
 }
 set placeable [expr {($core_ux - $core_lx) * $band_height - $intrusion}]
 set sram_height [um [[[ord::get_db] findMaster $sram_master] getHeight]]
@@ -214,6 +220,15 @@ dict for {group pattern} $groups {
   set region [odb::dbRegion_create $block $group]
   $region setRegionType INCLUSIVE
   set region_area 0.0
+  # Boxes of no area (beside a turned macro that the outline lacks) are left out.
+  set kept {}
+  foreach box $boxes($group) {
+    lassign $box x1 y1 x2 y2
+    if {$x2 > $x1 && $y2 > $y1} {
+      lappend kept $box
+    }
+  }
+  set boxes($group) $kept
   foreach box $boxes($group) {
     lassign $box x1 y1 x2 y2
     odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]

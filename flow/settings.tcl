@@ -8,6 +8,8 @@ set cell_area 344828.0
 set utilization_base 0.44
 set utilization_limit 0.48
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+# Line-memory banks of each view
+set sram_per_view 4
 # SRAM rows, west to east: the space ahead of each macro and its orientation,
 # then the space at the east end. Mirrored neighbours share one port-0 control
 # channel, their port-1 faces meet across a tie channel, and each row's turned

@@ -9,7 +9,15 @@ set band_high [dict get $rows band_high]
 set core [$block getCoreArea]
 set core_lx [um [$core xMin]]
 set core_ux [um [$core xMax]]
-set pitch [expr {($core_ux - $core_lx) / $spare_columns}]
+# The pitch is the core width over spare_columns, unless a revision sets spare_pitch_columns:
+# the pitch is then the core width over that many, and the two staggered rows are centred on
+# the core, so that a core without turned macros has no corner far from a set.
+if {[info exists spare_pitch_columns]} {
+  set pitch [expr {($core_ux - $core_lx) / $spare_pitch_columns}]
+  set first [expr {(($core_ux - $core_lx) - ($spare_columns - 0.5) * $pitch) / 2}]
+} else {
+  set pitch [expr {($core_ux - $core_lx) / $spare_columns}]
+}
 set band_height [expr {$band_high - $band_low}]
 
 # The part of the band that a turned macro takes, with its halo and the strip between it
@@ -29,6 +37,16 @@ proc inside_turned {x y} {
   return ""
 }
 
+# Length of a set's line: its tie cell and spare cells with one site between each
+set set_length 0.0
+foreach cell [concat [list [string map {sky130_fd_sc_hd__ ""} $tie_master]] $spare_cells] {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+  if {$master == "NULL"} {
+    error "spare cell sky130_fd_sc_hd__$cell is not in the library"
+  }
+  set set_length [expr {$set_length + [um [$master getWidth]] + 0.46}]
+}
+
 # Sites of the sets
 # Two rows at a quarter and three quarters of the band's height, staggered by half a
 # pitch. A site over a turned macro moves to the macro's face towards the band.
@@ -36,7 +54,12 @@ set sites {}
 for {set row 0} {$row < 2} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {
     set y [expr {$band_low + (2 * $row + 1) * $band_height / 4}]
-    set x [expr {$core_lx + ($column + 0.25 + 0.5 * $row) * $pitch}]
+    if {[info exists first]} {
+      # A line that would run past the core's east edge ends at it.
+      set x [expr {min($core_lx + $first + ($column + 0.5 * $row) * $pitch, $core_ux - $set_length)}]
+    } else {
+      set x [expr {$core_lx + ($column + 0.25 + 0.5 * $row) * $pitch}]
+    }
     set entry [inside_turned $x $y]
     if {$entry != ""} {
       lassign [lindex $entry 1] x1 y1 x2 y2

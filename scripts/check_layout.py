@@ -36,8 +36,9 @@ def natural_key(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
-def tcl_settings(path):
-    settings = {}
+def tcl_settings(path, inherited=None):
+    """The plain `set` lines of a settings file; a revision's file reads the common one's first."""
+    settings = dict(inherited or {})
     text = Path(path).read_text()
     for found in re.finditer(r"^set\s+(\w+)\s+(\[list [^]]*\]|\{[^}]*\}|\S+)", text, re.M):
         value = found.group(2)
@@ -47,6 +48,14 @@ def tcl_settings(path):
         elif value.startswith("{"):
             value = value[1:-1].split()
         settings[found.group(1)] = value
+    return settings
+
+
+def read_settings(paths):
+    """The common settings, then each revision's file over them (default flow/settings.tcl)."""
+    settings = {}
+    for path in paths or ["flow/settings.tcl"]:
+        settings = tcl_settings(path, settings)
     return settings
 
 
@@ -348,8 +357,12 @@ class Checker:
                     f"{100 * utilization:.1f} % ({area:.0f} um2 over {placeable:.0f} um2 placeable), "
                     f"limit {100 * limit:.1f} %, base target {100 * float(self.settings['utilization_base']):.0f} %")
 
+    def banks(self):
+        """Line-memory banks of each view, from the settings."""
+        return int(self.settings.get("sram_per_view", 4))
+
     def check_keepouts(self):
-        if len(self.macros) != 8 or self.core() is None or self.band() is None:
+        if len(self.macros) != 2 * self.banks() or self.core() is None or self.band() is None:
             return self.report("keepouts", False, f"{len(self.macros)} macros, rows {len(self.layout.rows)}")
         faults = []
         channels = self.channels()
@@ -387,8 +400,9 @@ class Checker:
     def check_pins(self):
         band = self.band()
         rows = self.macro_rows()
-        if self.layout.die is None or band is None or len(rows["north"]) != 4 or len(rows["south"]) != 4:
-            return self.report("pins", False, "no die area or no two SRAM rows of four")
+        banks = self.banks()
+        if self.layout.die is None or band is None or len(rows["north"]) != banks or len(rows["south"]) != banks:
+            return self.report("pins", False, f"no die area or no two SRAM rows of {banks}")
         die_x1, die_y1, die_x2, die_y2 = self.layout.die
         # The band meets the west edge above the south row's turned macro and the east edge
         # below the north row's.
@@ -443,8 +457,8 @@ class Checker:
             prefix = self.settings[prefix_key]
             orients = row_plan(self.settings, f"{side}_row")[1]
             names = [name for name in self.macros if re.match(re.escape(prefix) + r"[./]", name)]
-            if len(names) != 4:
-                faults.append(f"{len(names)} macros under {prefix}, not 4")
+            if len(names) != self.banks():
+                faults.append(f"{len(names)} macros under {prefix}, not {self.banks()}")
                 continue
             if any(self.macros[name][1] is None for name in names):
                 faults.append(f"a macro under {prefix} is not placed")
@@ -460,15 +474,15 @@ class Checker:
             for name, orient in zip(by_name, orients):
                 if self.macros[name][1][2] != orient:
                     faults.append(f"{name} is in {self.macros[name][1][2]}, not {orient}")
-        self.report("macros", not faults and len(self.macros) == 8,
+        self.report("macros", not faults and len(self.macros) == 2 * self.banks(),
                     f"{len(self.macros)} macros, left view north and right view south, banks west to east "
                     f"in the settings' orientations" if not faults else "; ".join(faults))
 
     def check_captures(self):
         """Every read data pin of an SRAM reaches its capture flop within the reach of the
         settings, through one buffer or inverter at most."""
-        if "NETS" not in self.layout.sections or len(self.macros) != 8:
-            return self.report("captures", False, "the layout has no nets or not eight SRAMs")
+        if "NETS" not in self.layout.sections or len(self.macros) != 2 * self.banks():
+            return self.report("captures", False, f"the layout has no nets or not {2 * self.banks()} SRAMs")
         reach = float(self.settings["capture_reach"])
         local = sram_pins(SRAM_LEF, self.settings["sram_master"])
         net_of = {}
@@ -695,12 +709,14 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="placed DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, the common ones first and a revision's after them; "
+                             "default flow/settings.tcl")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
     parser.add_argument("--only", action="append", choices=CHECKS)
     args = parser.parse_args()
 
-    settings = tcl_settings(args.settings)
+    settings = read_settings(args.settings)
     library = Library(args.lef or [TECH_LEF, CELL_LEF, SRAM_LEF])
     layout = Layout(args.layout)
     unknown = {master for master, _ in layout.components.values() if master not in library.size}

@@ -35,17 +35,18 @@ def span(layout, library, checker, pins):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, the common ones first; default flow/settings.tcl")
     args = parser.parse_args()
 
-    settings = check_layout.tcl_settings(args.settings)
+    settings = check_layout.read_settings(args.settings)
     library = check_layout.Library([check_layout.TECH_LEF, check_layout.CELL_LEF, check_layout.SRAM_LEF])
     layout = check_layout.Layout(args.layout)
     checker = check_layout.Checker(layout, library, settings)
     global SRAM_PINS
     SRAM_PINS = check_layout.sram_pins(check_layout.SRAM_LEF, settings["sram_master"])
-    if "NETS" not in layout.sections or len(checker.macros) != 8:
-        print(f"FAIL net spans: {args.layout} has no nets or not eight SRAMs")
+    if "NETS" not in layout.sections or len(checker.macros) != 2 * checker.banks():
+        print(f"FAIL net spans: {args.layout} has no nets or not {2 * checker.banks()} SRAMs")
         sys.exit(1)
 
     # Half perimeter of each net's pin box, SRAM pins and cell pins at their cell's centre

@@ -8,7 +8,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from check_layout import TURNED, row_plan, tcl_settings
+from check_layout import TURNED, read_settings, row_plan
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
 CELL_LIB = KIT / "sky130_fd_sc_hd" / "lib" / "sky130_fd_sc_hd__ss_100C_1v60.lib"
@@ -47,12 +47,13 @@ def macro_size(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, the common ones first; default flow/settings.tcl")
     parser.add_argument("--lib", default=str(CELL_LIB))
     parser.add_argument("--sram-lef", default=str(SRAM_LEF))
     args = parser.parse_args()
 
-    settings = tcl_settings(args.settings)
+    settings = read_settings(args.settings)
     areas = cell_areas(args.lib)
     masters = netlist_masters(args.netlist)
     if not masters:

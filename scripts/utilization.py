@@ -14,7 +14,8 @@ def scan_area(netlist, settings):
     if not Path(netlist).is_file():
         raise ValueError(f"{netlist} is missing")
     script = Path(__file__).with_name("outline.py")
-    finished = subprocess.run([sys.executable, str(script), netlist, "--settings", settings],
+    words = [word for path in settings for word in ("--settings", path)]
+    finished = subprocess.run([sys.executable, str(script), netlist, *words],
                               capture_output=True, text=True, timeout=600)
     found = re.search(r"^netlist: (\d+) cells, (\d+) flops, (\d+) um2, (\d+) um2 after scan$",
                       finished.stdout, re.M)
@@ -28,7 +29,8 @@ def main():
     parser.add_argument("layout", help="placed or routed DEF")
     parser.add_argument("--base", required=True, help="the base revision's synthesized netlist")
     parser.add_argument("--final", help="the final revision's synthesized netlist, where it is built")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, the common ones first; default flow/settings.tcl")
     parser.add_argument("--name", default="final", help="the revision of --final, as the report names it")
     parser.add_argument("--base-limit", type=float, help="a utilization limit for the base netlist in place of the "
                         "settings' (a fraction)")
@@ -37,14 +39,15 @@ def main():
     args = parser.parse_args()
 
     try:
-        settings = check_layout.tcl_settings(args.settings)
+        args.settings = args.settings or ["flow/settings.tcl"]
+        settings = check_layout.read_settings(args.settings)
         library = check_layout.Library([check_layout.TECH_LEF, check_layout.CELL_LEF, check_layout.SRAM_LEF])
         layout = check_layout.Layout(args.layout)
         checker = check_layout.Checker(layout, library, settings)
         core = checker.core()
         sram = library.size.get(settings["sram_master"])
-        if core is None or layout.die is None or sram is None or len(checker.macros) != 8:
-            raise ValueError(f"{args.layout} has no rows, no die area or not eight SRAMs")
+        if core is None or layout.die is None or sram is None or len(checker.macros) != 2 * checker.banks():
+            raise ValueError(f"{args.layout} has no rows, no die area or not {2 * checker.banks()} SRAMs")
         base_area, base_cells = scan_area(args.base, args.settings)
         final = scan_area(args.final, args.settings) if args.final else None
         spares = []
