@@ -1092,6 +1092,135 @@ compare_fast_bad: metal_src
 	grep -q '^FAIL cycle compare: unrounded against metal, 0 of 1 runs alike' $(COMPARE)/fast_bad.log
 	@echo "cycle_compare fails on the blender without its rounding, as it should"
 
+# Compact derivative against the metal revision over every run of the metal bench. Both answer
+# ID and STATUS alike, so no read is allowed to differ, and every port must match in every cycle.
+COMPACT_MEMORY := rtl_compact/vse_line_memory.sv
+
+.PHONY: compare_compact compare_compact_bad
+
+compare_compact: metal_src
+	rm -rf $(COMPARE)/compact
+	@mkdir -p $(COMPARE)
+	$(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a compact=$(COMPACT_DESIGN) --b metal=$(METAL_DESIGN) \
+	  --out $(COMPARE)/compact 2>&1 | tee $(COMPARE)/compact.log
+
+# The bad input is the compact line memory with bank 1 reading one word past the ring's address,
+# on the workload run. The simulator then also reports the word_in_ring assertion.
+COMPARE_COMPACT_BAD := $(COMPARE)/compact_bad
+COMPARE_COMPACT_RUN := +test=workload +case_root=tests/cases/final
+
+compare_compact_bad: metal_src
+	rm -rf $(COMPARE_COMPACT_BAD)
+	@mkdir -p $(COMPARE_COMPACT_BAD)
+	sed -E "s/(bank_address\[b\] = write_this \? write_word : )read_word;/\1(b == 1) ? read_word + 9'd1 : read_word;/" \
+	  $(COMPACT_MEMORY) > $(COMPARE_COMPACT_BAD)/vse_line_memory.sv
+	grep -q "(b == 1) ? read_word + 9'd1 : read_word;" $(COMPARE_COMPACT_BAD)/vse_line_memory.sv
+	if $(CYCLE_COMPARE) --bench $(METAL_DESIGN) --a offset=$(COMPACT_DESIGN) --b metal=$(METAL_DESIGN) \
+	  --replace-a $(COMPACT_MEMORY)=$(COMPARE_COMPACT_BAD)/vse_line_memory.sv --only '$(COMPARE_COMPACT_RUN)' \
+	  --out $(COMPARE_COMPACT_BAD)/run > $(COMPARE)/compact_bad.log 2>&1; then \
+	  echo "cycle_compare passed a bank reading one word off"; exit 1; fi
+	grep -Eq '^DIFF test=workload,case_root=final( on [a-z_]+ inputs)?: clk cycle [0-9]+ \([0-9.]+ ns\): out_[a-z]+ offset ' \
+	  $(COMPARE)/compact_bad.log
+	grep -q '^FAIL test=workload,case_root=final: ' $(COMPARE)/compact_bad.log
+	grep -q '^FAIL cycle compare: offset against metal, 0 of 1 runs alike' $(COMPARE)/compact_bad.log
+	@echo "cycle_compare fails on a bank reading one word off, as it should"
+
+# The line memory's assertions of the compact derivative, each seen to fire on a copy of the line
+# memory with one fault, in the metal bench's workload run under the simulator:
+# - one_access_per_bank: the read bank taken equal to the write bank, so that every write meets
+#   a read;
+# - word_in_ring: a ring of 1,284 words, wrapping after word 427 instead of 426;
+# - no_edge_after_read: the read pointer at ring address m + 4 instead of m + 5, so that the bank
+#   read on one memory step is written on the next, its capture step.
+# The simulator reports every failed assertion and goes on. The faulted assertion must fail
+# first and no other assertion of the line memory may fail. Unknown read data of the
+# simulator's SRAM model can then set off assertions of later units as well.
+COMPACT_CHECKS := build/compact
+BENCH_MODELS := tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/models/sky130_fd_sc_hd__sdlclkp_1.v
+ASSERTION_RUN := +test=workload +case_root=tests/cases/final
+ASSERTION_FAULT_one_access_per_bank := s/(2'd0: +read_bank = )2'd2;/\12'd0;/; s/(2'd1: +read_bank = )2'd0;/\12'd1;/; \
+  s/(default: read_bank = )2'd1;/\12'd2;/
+ASSERTION_LINES_one_access_per_bank := 3
+ASSERTION_FAULT_word_in_ring := s/\(write_word >= LAST_WORD\)/(write_word >= 9'd427)/; \
+  s/\(read_sum > 10'\(LAST_WORD\)\) \? 9'\(read_sum - 10'd427\)/(read_sum > 10'd427) ? 9'(read_sum - 10'd428)/
+ASSERTION_LINES_word_in_ring := 2
+ASSERTION_FAULT_no_edge_after_read := s/(2'd0: +read_bank = )2'd2;/\12'd1;/; s/(2'd1: +read_bank = )2'd0;/\12'd2;/; \
+  s/(default: read_bank = )2'd1;/\12'd0;/; s/\(write_bank == 2'd0\) \? 10'd1/(write_bank != 2'd2) ? 10'd1/
+ASSERTION_LINES_no_edge_after_read := 4
+
+define assertion_fires
+	sed -E "$(ASSERTION_FAULT_$(1))" $(COMPACT_MEMORY) > $(COMPACT_CHECKS)/assertions/$(1).sv
+	test $$(diff $(COMPACT_MEMORY) $(COMPACT_CHECKS)/assertions/$(1).sv | grep -c '^>') = $(ASSERTION_LINES_$(1)) || \
+	  { echo "$(1): the fault does not change $(ASSERTION_LINES_$(1)) lines"; exit 1; }
+	if $(SIM) --top romansh_vse_tb $(BENCH_MODELS) \
+	  $(patsubst $(COMPACT_MEMORY),$(COMPACT_CHECKS)/assertions/$(1).sv,$(RTL_COMPACT)) \
+	  $(METAL_SRC)/tests/tb/romansh_vse_tb.sv $(ASSERTION_RUN) > $(COMPACT_CHECKS)/assertions/$(1).log 2>&1; then \
+	  echo "$(1): the bench passed the faulty line memory"; exit 1; fi
+	grep -m1 'Scope: ' $(COMPACT_CHECKS)/assertions/$(1).log | \
+	  grep -Eq 'Scope: romansh_vse_tb\.dut\.u_(left|right)_view\.u_memory\.$(1)$$'
+	if grep 'Scope: .*\.u_memory\.' $(COMPACT_CHECKS)/assertions/$(1).log | grep -v '\.u_memory\.$(1)$$'; then \
+	  echo "$(1): another assertion of the line memory failed as well"; exit 1; fi
+	@echo "$(1) fails first on its faulty line memory, $$(grep -c 'u_memory\.$(1)$$' \
+	  $(COMPACT_CHECKS)/assertions/$(1).log) times, and no other assertion of the line memory fails"
+
+endef
+
+.PHONY: compact_assertions_bad compact_drain compact_drain_bad
+
+compact_assertions_bad: metal_src
+	rm -rf $(COMPACT_CHECKS)/assertions
+	@mkdir -p $(COMPACT_CHECKS)/assertions
+	$(foreach name,one_access_per_bank word_in_ring no_edge_after_read,$(call assertion_fires,$(name)))
+
+# Drain steps between a flushed tail row and the next frame's first memory step: the model's
+# case of three unlike frames with 0, 1, 2 or 3 drain steps at each frame turn, played on the
+# compact derivative and on the metal revision with the RTL's assertions on. Each play checks its
+# output pixels and its drain steps, and the two designs must match at every port in every cycle.
+DRAIN_BENCH := tests/compact/drain_tb.sv
+DRAIN_RUNS := tests/compact/drain_bench.json
+DRAIN_RUN := +case_root=tests/cases/final +case=back_to_back_content +drains=0,1,2,3
+
+compact_drain: metal_src
+	rm -rf $(COMPACT_CHECKS)/drain
+	@mkdir -p $(COMPACT_CHECKS)
+	$(CYCLE_COMPARE) --bench $(DRAIN_RUNS) --a compact=$(COMPACT_DESIGN) --b metal=$(METAL_DESIGN) \
+	  --out $(COMPACT_CHECKS)/drain 2>&1 | tee $(COMPACT_CHECKS)/drain.log
+	grep -q '^PASS cycle compare: compact against metal, 4 of 4 runs alike; BENCH PASS in 4 of 4 compact runs and 4 of 4 metal runs;' \
+	  $(COMPACT_CHECKS)/drain.log
+	grep -h '^frame turn\|^play' $(COMPACT_CHECKS)/drain/*/compact.log
+
+# Three bad inputs: two copies of the compact line memory, one with the capture flops loading on
+# memory steps only and one with the bank select and the read flags advancing on memory steps
+# only, either of which loses the last read of a flushed tail row when a drain step follows it;
+# and a copy of the step control without drain steps, which the bench's count must find.
+DRAIN_BAD := $(COMPACT_CHECKS)/drain_bad
+DRAIN_FAULT_capture := s/\.enable \(\(step & read_done\[b\]\) \| rst\)/.enable ((access \& read_done[b]) | rst)/
+DRAIN_FAULT_select := 0,/always_ff @\(posedge step_clk\)/s//always_ff @(posedge live_clk)/
+DRAIN_FAULT_no_drain := s/ \| \(~stored_valid & column_zero & drain_pending\)//
+STEP_CONTROL := rtl/vse_step_control.sv
+
+# $(1) the fault, $(2) the file it is made in, $(3) the lines it changes, $(4) the error that the
+# play with $(5) drain steps must report
+define drain_fails
+	sed -E "$(DRAIN_FAULT_$(1))" $(2) > $(DRAIN_BAD)/$(1).sv
+	test $$(diff $(2) $(DRAIN_BAD)/$(1).sv | grep -c '^>') = $(3)
+	$(SIM) --top drain_tb $(BENCH_MODELS) $(patsubst $(2),$(DRAIN_BAD)/$(1).sv,$(RTL_COMPACT)) \
+	  $(DRAIN_BENCH) $(DRAIN_RUN) > $(DRAIN_BAD)/$(1).log 2>&1 || true
+	tail -1 $(DRAIN_BAD)/$(1).log | grep -qx 'BENCH FAIL' || \
+	  { echo "drain bench did not fail the fault $(1)"; exit 1; }
+	grep '^play' $(DRAIN_BAD)/$(1).log
+	grep -q '^ERROR .*, $(5) drain steps planned: $(4)' $(DRAIN_BAD)/$(1).log
+	@echo "drain bench fails on the fault $(1), as it should"
+
+endef
+
+compact_drain_bad: metal_src
+	rm -rf $(DRAIN_BAD)
+	@mkdir -p $(DRAIN_BAD)
+	$(call drain_fails,capture,$(COMPACT_MEMORY),1,output pixel,1)
+	$(call drain_fails,select,$(COMPACT_MEMORY),1,output pixel,1)
+	$(call drain_fails,no_drain,$(STEP_CONTROL),1,frame turn 1: 0 drain steps,1)
+
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(SYNTH_METAL_DIR) $(EQ_DIR) \
 	  build/eq_lp $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) $(FLOW_LP) $(FLOW_METAL) build/metal build/compare \
