@@ -168,7 +168,19 @@ detailed_placement
 # The port sits at the south end of the middle gap, so the trunk runs up the gap
 # to a root buffer midway along the band, which keeps every branch under half
 # the band's length.
-set root_x [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
+# A revision whose clock pin cannot come near the band's centre (clock_root_above_pin) puts
+# the root at the band's mid-height straight above the pin, so that the trunk runs up the
+# pin's channel alone and the tree spreads from where the trunk enters the band.
+if {[info exists clock_root_above_pin] && $clock_root_above_pin} {
+  set clock_pin [[ord::get_db_block] findBTerm $core_clock]
+  if {$clock_pin == "NULL"} {
+    error "no port $core_clock for the clock root"
+  }
+  set clock_pin_box [$clock_pin getBBox]
+  set root_x [um [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]]
+} else {
+  set root_x [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
+}
 set root_y [expr {($band_low + $band_high) / 2}]
 set root [insert_buffer -net $core_clock -buffer_cell $clock_root_cell \
   -location [list $root_x $root_y] -buffer_name ${core_clock}_root -net_name ${core_clock}_root]

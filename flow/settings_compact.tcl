@@ -38,3 +38,15 @@ set south_pin_space 2
 # round's own detailed route had lengthened; as in the fast grade, more rounds repair what the
 # last one routed.
 set eco_rounds 5
+
+# Clock tree
+# The middle macro of each row covers the band's centre, so the clock pin, in the south row's
+# tie channel, lies 341 um east of it, and the routed tree of the first compact layout reached
+# 3.587 ns at ss against the 3.5 ns limit, 0.18 ns later than the metal revision's. On the same
+# placement the tree builder's own estimate of the latest sink fell from 3.138 to 3.030 ns with
+# the root straight above the pin (a trunk up the channel alone), and to 2.926 ns when, in
+# addition, a clock gate's copies span at most 300 um of registers rather than 400, which keeps
+# one buffer level below most copies; 12 registers a copy instead of 16 put 170 more copies on
+# the root tree and reached 3.524 ns (record runs/compact_derivative.rst).
+set clock_root_above_pin 1
+set gate_reach 300.0
