@@ -504,8 +504,11 @@ early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff_early -j $(SIGNOFF_CORES)
 
 # Placed design against the floorplan and scan targets, and the check's own bad input
+# The layout settings that the checks read: the common ones and a revision's own
+LAYOUT_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(REVISION_SETTINGS))
+
 check_layout: $(PLACED).def
-	python3 scripts/check_layout.py $(PLACED).def $(addprefix --settings ,flow/settings.tcl $(REVISION_SETTINGS))
+	python3 scripts/check_layout.py $(PLACED).def $(LAYOUT_SETTINGS)
 
 check_layout_bad:
 	@mkdir -p build
@@ -523,15 +526,19 @@ mutants_eco: eco_src
 	signoff run $(SIGNOFF_ECO) --only coverage,mutants --out build/signoff_mutants_eco -j $(SIGNOFF_CORES)
 
 # What CI runs on every landing
-# The fast grade's flow to placement, with its floorplan check, early sign-off and placed
-# equivalence, takes the place of the low-power revision's. The metal revision adds its bench,
-# mutants and cycle comparison; its patch stage needs the routed low-power layout, which only
-# make signoff builds. The ECO and low-power revisions' bench and mutant runs are left to their
-# whole sign-off in make signoff: their RTL and benches are those of releases 1.1 and 1.2, and
-# the cycle comparisons still play both on every run.
-ci: lint lint_lp lint_metal lint_fast bench mutants bench_metal mutants_metal bench_fast mutants_fast \
-    block_delay block_delay_bad compare_lp compare_bad compare_metal compare_metal_bad compare_fast \
-    compare_fast_bad synth check_layout_fast check_layout_bad own_checks_bad_fast equiv_placed_fast early_fast
+# The compact derivative, the newest configuration, has its bench, coverage and mutants, its
+# cycle comparison with the metal revision, its line-memory and drain-step checks with their
+# bad inputs, and its flow to placement with the floorplan check, early sign-off and placed
+# equivalence, which take the place of the fast grade's. The metal revision keeps its bench,
+# mutants and cycle comparison, and the base and fast grade their benches; the base and fast
+# grade's coverage and mutant runs, whose RTL and benches are those of releases 1.0 and 1.4.1,
+# are left to their whole sign-off in make signoff, as are the ECO and low-power revisions'.
+# The metal patch stage needs the routed low-power layout, which only make signoff builds.
+ci: lint lint_lp lint_metal lint_fast lint_compact bench bench_metal mutants_metal bench_fast bench_compact \
+    mutants_compact block_delay block_delay_bad compare_lp compare_bad compare_metal compare_metal_bad compare_fast \
+    compare_fast_bad compare_compact compare_compact_bad compact_assertions_bad compact_drain compact_drain_bad \
+    ring_pointer ring_pointer_bad \
+    synth check_layout_compact check_layout_bad own_checks_bad_compact equiv_placed_compact early_compact
 
 check_layout_lp: placed_lp
 	$(MAKE) check_layout $(LP_LAYOUT)
@@ -610,6 +617,11 @@ own_checks_compact:
 
 check_layout_compact: placed_compact
 	$(MAKE) check_layout $(COMPACT_LAYOUT)
+
+.PHONY: own_checks_bad_compact
+
+own_checks_bad_compact: placed_compact
+	$(MAKE) own_checks_bad $(COMPACT_LAYOUT) OWN=build/own/compact
 
 # Pins of the compact layout on the metal revision's edges in its order. The layout is the
 # final one once it is built, else the placed one.
@@ -778,11 +790,12 @@ utilization_bad: $(NETLIST) $(LAYOUT_DEF)
 	  --spares > $(OWN)/utilization_spares_bad.log 2>&1; then \
 	  echo "utilization passed a layout without the spare cells it was asked to count"; exit 1; fi
 	grep -q '^FAIL outline and utilization: --spares needs the final netlist and spare cells' $(OWN)/utilization_spares_bad.log
-	python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) > $(OWN)/utilization_edge.log 2>&1 || true
+	python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) $(LAYOUT_SETTINGS) > $(OWN)/utilization_edge.log 2>&1 \
+	  || true
 	measured=$$(sed -n 's/^[A-Z]* base utilization: \([0-9.]*\) %.*/\1/p' $(OWN)/utilization_edge.log); \
 	  test -n "$$measured" || { echo "no base utilization in $(OWN)/utilization_edge.log"; exit 1; }; \
 	  limit=$$(python3 -c "print(round($$measured / 100 - 0.0004, 6))"); \
-	  if python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) --base-limit $$limit \
+	  if python3 scripts/utilization.py $(LAYOUT_DEF) --base $(NETLIST) $(LAYOUT_SETTINGS) --base-limit $$limit \
 	    > $(OWN)/utilization_edge_bad.log 2>&1; then \
 	    echo "utilization passed the base netlist over its limit by 0.04 points"; exit 1; fi; \
 	  grep -q "^FAIL base utilization: $$measured %" $(OWN)/utilization_edge_bad.log
@@ -969,9 +982,9 @@ signoff: layout layout_final layout_eco layout_lp layout_metal layout_fast layou
 	  $(MAKE) -k own_checks_metal || status=1; \
 	  $(MAKE) -k own_checks_fast || status=1; \
 	  $(MAKE) -k own_checks_compact || status=1; \
-	  $(MAKE) pin_edges_bad || status=1; \
+	  $(MAKE) pin_edges_bad bank_rules_bad || status=1; \
 	  $(MAKE) gds_base_layers_bad || status=1; \
-	  $(MAKE) -k compare_lp compare_eco_final compare_metal compare_fast || status=1; \
+	  $(MAKE) -k compare_lp compare_eco_final compare_metal compare_fast compare_compact || status=1; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views_final || status=1; \
 	  $(MAKE) views_eco || status=1; \
@@ -1173,43 +1186,68 @@ compact_assertions_bad: metal_src
 	$(foreach name,one_access_per_bank word_in_ring no_edge_after_read,$(call assertion_fires,$(name)))
 
 # Drain steps between a flushed tail row and the next frame's first memory step: the model's
-# case of three unlike frames with 0, 1, 2 or 3 drain steps at each frame turn, played on the
-# compact derivative and on the metal revision with the RTL's assertions on. Each play checks its
-# output pixels and its drain steps, and the two designs must match at every port in every cycle.
+# case of three unlike frames, played on the compact derivative and on the metal revision with
+# the RTL's assertions on. The runs put 0, 1, 2, 3 or 100 drain steps at each frame turn, overlap
+# the tail rows, stall the output across the capture step after each flush row and the step
+# after it, and reset the core among the drain steps of the first turn. Each play checks its
+# output pixels and its drain steps (the planned number at each turn, none before the first
+# memory step after a core reset and the step control's window after the last frame), the column
+# count against the memory steps since the core reset in every cycle, and that no bank is
+# written before a pending stage holds a word. The two designs must match at every port in
+# every cycle.
 DRAIN_BENCH := tests/compact/drain_tb.sv
 DRAIN_RUNS := tests/compact/drain_bench.json
+DRAIN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("$(DRAIN_RUNS)"))["bench"]["plusargs"]))')
 DRAIN_RUN := +case_root=tests/cases/final +case=back_to_back_content +drains=0,1,2,3
+DRAIN_STALL_RUN := $(DRAIN_RUN) +stall=3
 
 compact_drain: metal_src
 	rm -rf $(COMPACT_CHECKS)/drain
 	@mkdir -p $(COMPACT_CHECKS)
 	$(CYCLE_COMPARE) --bench $(DRAIN_RUNS) --a compact=$(COMPACT_DESIGN) --b metal=$(METAL_DESIGN) \
 	  --out $(COMPACT_CHECKS)/drain 2>&1 | tee $(COMPACT_CHECKS)/drain.log
-	grep -q '^PASS cycle compare: compact against metal, 4 of 4 runs alike; BENCH PASS in 4 of 4 compact runs and 4 of 4 metal runs;' \
+	grep -q '^PASS cycle compare: compact against metal, $(DRAIN_COUNT) of $(DRAIN_COUNT) runs alike; BENCH PASS in $(DRAIN_COUNT) of $(DRAIN_COUNT) compact runs and $(DRAIN_COUNT) of $(DRAIN_COUNT) metal runs;' \
 	  $(COMPACT_CHECKS)/drain.log
-	grep -h '^frame turn\|^play' $(COMPACT_CHECKS)/drain/*/compact.log
+	grep -h '^frame turn\|^flush row\|^play' $(COMPACT_CHECKS)/drain/*/compact.log
 
-# Three bad inputs: two copies of the compact line memory, one with the capture flops loading on
-# memory steps only and one with the bank select and the read flags advancing on memory steps
-# only, either of which loses the last read of a flushed tail row when a drain step follows it;
-# and a copy of the step control without drain steps, which the bench's count must find.
+# Eight bad inputs, each of which a play must fail with its own error:
+# - capture, select: copies of the compact line memory with the capture flops loading on memory
+#   steps only, or with the bank select and the read flags advancing on memory steps only,
+#   either of which loses the last read of a flushed tail row when a drain step follows it;
+# - stall: a copy with the bank select and the read flags advancing on every clk edge, which
+#   loses a read when a stall comes before its capture step and passes the plays without stalls;
+# - first_writes: a copy with pending_valid[3] read as 1 (survivor 29 of the mutant check, here in
+#   both views), which writes on memory steps 1 to 3 after a core reset;
+# - no_drain: a copy of the step control without drain steps, which the count of drain steps
+#   must find;
+# - drain_window, reset_drain: copies of the step control with drain_pending held at 1 from the
+#   first edge (survivor 100 as the mutant check builds it), which drains without end after the
+#   last frame, or with its reset value alone at 1, which drains once after a core reset;
+# - column_skip: a copy of the step control whose column count skips column 641 of every flush
+#   row, which the column invariant must find.
 DRAIN_BAD := $(COMPACT_CHECKS)/drain_bad
 DRAIN_FAULT_capture := s/\.enable \(\(step & read_done\[b\]\) \| rst\)/.enable ((access \& read_done[b]) | rst)/
 DRAIN_FAULT_select := 0,/always_ff @\(posedge step_clk\)/s//always_ff @(posedge live_clk)/
+DRAIN_FAULT_stall := 0,/always_ff @\(posedge step_clk\)/s//always_ff @(posedge clk)/
+DRAIN_FAULT_first_writes := s/pending_valid <= \{pending_valid\[3:1\], 1'b1\};/pending_valid <= {1'b1, pending_valid[2:1], 1'b1};/
 DRAIN_FAULT_no_drain := s/ \| \(~stored_valid & column_zero & drain_pending\)//
+DRAIN_FAULT_drain_window := s/drain_pending <= 1'b0;/drain_pending <= 1'b1;/; \
+  s/drain_pending <= \(drain_count > DRAIN_BITS'\(1\)\);/drain_pending <= 1'b1;/
+DRAIN_FAULT_reset_drain := s/drain_pending <= 1'b0;/drain_pending <= 1'b1;/
+DRAIN_FAULT_column_skip := /^        FLUSH: begin$$/,/^        default: begin$$/s/col <= col \+ 11'd1;/col <= col + ((col == 11'd640) ? 11'd2 : 11'd1);/
 STEP_CONTROL := rtl/vse_step_control.sv
 
 # $(1) the fault, $(2) the file it is made in, $(3) the lines it changes, $(4) the error that the
-# play with $(5) drain steps must report
+# play with plan $(5) must report, $(6) the variable that holds the run's plusargs
 define drain_fails
 	sed -E "$(DRAIN_FAULT_$(1))" $(2) > $(DRAIN_BAD)/$(1).sv
 	test $$(diff $(2) $(DRAIN_BAD)/$(1).sv | grep -c '^>') = $(3)
 	$(SIM) --top drain_tb $(BENCH_MODELS) $(patsubst $(2),$(DRAIN_BAD)/$(1).sv,$(RTL_COMPACT)) \
-	  $(DRAIN_BENCH) $(DRAIN_RUN) > $(DRAIN_BAD)/$(1).log 2>&1 || true
+	  $(DRAIN_BENCH) $($(6)) > $(DRAIN_BAD)/$(1).log 2>&1 || true
 	tail -1 $(DRAIN_BAD)/$(1).log | grep -qx 'BENCH FAIL' || \
 	  { echo "drain bench did not fail the fault $(1)"; exit 1; }
 	grep '^play' $(DRAIN_BAD)/$(1).log
-	grep -q '^ERROR .*, $(5) drain steps planned: $(4)' $(DRAIN_BAD)/$(1).log
+	grep -q '^ERROR .*, $(5) planned: $(4)' $(DRAIN_BAD)/$(1).log
 	@echo "drain bench fails on the fault $(1), as it should"
 
 endef
@@ -1217,9 +1255,40 @@ endef
 compact_drain_bad: metal_src
 	rm -rf $(DRAIN_BAD)
 	@mkdir -p $(DRAIN_BAD)
-	$(call drain_fails,capture,$(COMPACT_MEMORY),1,output pixel,1)
-	$(call drain_fails,select,$(COMPACT_MEMORY),1,output pixel,1)
-	$(call drain_fails,no_drain,$(STEP_CONTROL),1,frame turn 1: 0 drain steps,1)
+	$(call drain_fails,capture,$(COMPACT_MEMORY),1,output pixel,1 drain steps,DRAIN_RUN)
+	$(call drain_fails,select,$(COMPACT_MEMORY),1,output pixel,1 drain steps,DRAIN_RUN)
+	$(call drain_fails,stall,$(COMPACT_MEMORY),1,output pixel,0 drain steps and 3-cycle stalls,DRAIN_STALL_RUN)
+	$(call drain_fails,first_writes,$(COMPACT_MEMORY),1,memory step 1 after the core reset writes,0 drain steps,DRAIN_RUN)
+	$(call drain_fails,no_drain,$(STEP_CONTROL),1,frame turn 1: 0 drain steps,1 drain steps,DRAIN_RUN)
+	$(call drain_fails,drain_window,$(STEP_CONTROL),2,after the last frame: [0-9]* drain steps. expected 128,0 drain steps,DRAIN_RUN)
+	$(call drain_fails,reset_drain,$(STEP_CONTROL),1,drain step before the first memory step after the core reset,0 drain steps,DRAIN_RUN)
+	$(call drain_fails,column_skip,$(STEP_CONTROL),1,column count 642 after,0 drain steps,DRAIN_RUN)
+
+# The ring pointers of the compact line memory from each of the 2,048 write-pointer states,
+# set without a reset, and a copy whose write pointer wraps only at bank 2, word 426, as a free
+# counter would, which must fail
+RING_POINTER := $(COMPACT_CHECKS)/ring_pointer
+RING_POINTER_FILES := tests/units/ring_pointer_tb.sv $(BENCH_MODELS) rtl/vse_clock_gate.sv rtl/vse_sram_512x32.sv
+
+.PHONY: ring_pointer ring_pointer_bad
+
+ring_pointer:
+	@mkdir -p $(RING_POINTER)
+	$(SIM) --top ring_pointer_tb $(RING_POINTER_FILES) $(COMPACT_MEMORY) > $(RING_POINTER)/good.log 2>&1 || \
+	  { tail -20 $(RING_POINTER)/good.log; exit 1; }
+	tail -3 $(RING_POINTER)/good.log
+	tail -1 $(RING_POINTER)/good.log | grep -qx 'BENCH PASS'
+
+ring_pointer_bad:
+	@mkdir -p $(RING_POINTER)
+	sed -E "s/\(write_bank >= 2'd2\)/(write_bank == 2'd2)/; s/\(write_word >= LAST_WORD\)/(write_word == LAST_WORD)/" \
+	  $(COMPACT_MEMORY) > $(RING_POINTER)/free_counter.sv
+	test $$(diff $(COMPACT_MEMORY) $(RING_POINTER)/free_counter.sv | grep -c '^>') = 2
+	$(SIM) --top ring_pointer_tb $(RING_POINTER_FILES) $(RING_POINTER)/free_counter.sv > $(RING_POINTER)/bad.log 2>&1 || true
+	tail -1 $(RING_POINTER)/bad.log | grep -qx 'BENCH FAIL' || \
+	  { echo "the ring pointer bench did not fail a free counter"; exit 1; }
+	grep -q '^ERROR .*: not in the ring after 3 memory steps' $(RING_POINTER)/bad.log
+	@echo "the ring pointer bench fails on a free counter, as it should"
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(SYNTH_METAL_DIR) $(EQ_DIR) \
