@@ -571,10 +571,11 @@ figure of the section and both tables of memory steps.
        an upset can leave, would break both rules until the next core reset.
      - low
      - The read pointer is derived from the write pointer and is five addresses ahead in
-       every state, and the write pointer runs on from a bank code of 3 or a word past 426
-       to bank 0, word 0 within three memory steps.
-     - The RTL (line memory, ring pointers); the four-state reset check; the scan shift
-       simulation.
+       every state of the ring, and the write pointer runs back into the ring within three
+       memory steps from any state outside it (a bank code of 3 or a word past 426).
+     - ``make ring_pointer``: the line memory started from each of the 2,048 write-pointer
+       states, with both rules checked on every step and the pointer in the ring within
+       three memory steps; its bad input, a counter that wraps only at bank 2, word 426, fails.
    * - D4
      - The outline is sized at 46%, where the base outline was sized at 44% at RTL freeze
        and left room to 48%; the derivative keeps 4.8% of room, not 9.1%.

@@ -1749,11 +1749,12 @@ and a word that advances on every memory step, and a core reset sets it to bank 
 read pointer is derived from it: bank (b + 2) mod 3, and word w + 1 from bank 0 or w + 2 from
 banks 1 and 2, less 427 past the ring's end. The two are five ring addresses apart in every
 state, not only in the states that a reset reaches, and the read pointer is bank 2, word 1
-(ring address 5) after a reset. A bank code of 3 or a word past 426, which only scan or an
-upset can leave in the write pointer, runs on to bank 0, word 0 within three memory steps,
-since the counter wraps from any bank code of 2 or more and from any word of 426 or more;
-both rules hold meanwhile, and the words past 426 that it may address are unused words of the
-macro. The live word of the column read at
+(ring address 5) after a reset. A write pointer outside the ring, which only scan or an upset
+can leave, runs back into it within three memory steps, since the counter wraps from any bank
+code of 2 or more and from any word of 426 or more: a bank code of 3 goes on to bank 0 at the
+next word (word 0 from a word of 426 or more), which is a state of the ring, and a word past
+426 goes to word 0 when the bank wraps. Both rules hold meanwhile (bank code 3 clocks no
+bank), and the words past 426 that it may address are unused words of the macro. The live word of the column read at
 step m waits in four pending stages and is written at step m + 4. The boundary marks of that
 column reach the line memory three memory steps after its read, as in the four-bank memory,
 and wait one step more. The column count no longer addresses the memory, and a column's word
@@ -1894,7 +1895,8 @@ are as in section "Floorplan". The data still runs west to east through the band
 stages at its west end, each view's line-memory control and capture flops along its own macro
 row, the boundary detectors, disparity units and windows in the middle, and the alignment
 delay, blender and output stage at the east end. The register file sits under the north row's
-control channel and the clock root at the centre of the band.
+control channel. The clock root stands at the band's mid-height above the clock pin's channel,
+not at the band's centre (section "Pins, power grid and clock" below).
 
 Band height and utilization
 ---------------------------
@@ -2013,12 +2015,17 @@ The power grid keeps the met4 and met5 straps and pitches of section "Power grid
 turned macro there are no ring pairs, so no met5 strap needs an offset to clear one. The
 static IR drop counts 5 mW for each of the six SRAMs (30 mW).
 
-The clock root stays at the centre of the band with the same tree settings. The ``clk`` pin
-now lies about 340 um east of the band's centre, so the clock runs about 450 um up the tie
-channel to the band's south edge, about 178 um on to the root at the band's centre height and
-340 um west to it, and the tree then reaches about 1,165 um to either end
-of the band, against 140 um and 1,360 um on the earlier outline. The insertion delay is
-measured on the routed layout at ss and ff against the 3.5 ns limit.
+The ``clk`` pin lies in the south row's tie channel, about 341 um east of the band's centre,
+because the middle macro of each row covers the centre and no channel can come nearer to it.
+With the root at the band's centre as in the earlier outline, the trunk ran about 450 um up
+the channel, 178 um on to the band's mid-height and 341 um west, and the routed tree of run
+compact-c reached 3.587 ns at ss against the 3.5 ns limit, 0.18 ns later than the metal
+revision's. The root therefore stands at the band's mid-height straight above the pin, so that
+the trunk runs up the channel alone, and a clock gate's copies span at most 300 um of
+registers rather than 400 um, which keeps one buffer level below most copies. On compact-c's
+placement the tree builder's latest sink came 0.21 ns earlier with both (record "Compact
+derivative closure"), and the routed tree of run compact-d reaches 3.235 ns at ss and
+1.190 ns at ff. The other tree settings are those of the earlier revisions.
 
 Spare cells
 -----------

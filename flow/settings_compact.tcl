@@ -47,6 +47,6 @@ set eco_rounds 5
 # the root straight above the pin (a trunk up the channel alone), and to 2.926 ns when, in
 # addition, a clock gate's copies span at most 300 um of registers rather than 400, which keeps
 # one buffer level below most copies; 12 registers a copy instead of 16 put 170 more copies on
-# the root tree and reached 3.524 ns (record runs/compact_derivative.rst).
+# the root tree and reached 3.524 ns (run compact-cts).
 set clock_root_above_pin 1
 set gate_reach 300.0

@@ -53,8 +53,10 @@ module vse_line_memory (
   // The write pointer holds m mod 1281 during memory step m, as a bank and a word, and the
   // read pointer is derived from it, (m + 5) mod 1281: bank (b + 2) mod 3, word w + 1 from
   // bank 0 and w + 2 from banks 1 and 2, less 427 past the ring's end. The two are therefore
-  // five addresses apart in every state. A bank code of 3 or a word past 426, which only scan or
-  // an upset can leave, runs on to bank 0, word 0 within three memory steps.
+  // five addresses apart in every state of the ring. A state outside the ring, which only scan
+  // or an upset can leave, runs back into it within three memory steps: a bank code of 3 goes
+  // on to bank 0 at the next word (word 0 from a word of 426 or more), and a word past 426 to
+  // word 0 when the bank wraps. Bank code 3 clocks no bank, so both rules hold meanwhile.
   logic [1:0] write_bank;
   logic [8:0] write_word;
   logic [1:0] read_bank;
