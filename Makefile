@@ -946,12 +946,13 @@ views_compact:
 
 # The README's picture: the final revision's layout, scaled
 picture: $(FLOW_FINAL)/final.png $(FLOW_ECO)/1_patch.odb $(FLOW_LP)/spares.png $(FLOW_METAL)/metal.png \
-         $(FLOW_FAST)/final.png
+         $(FLOW_FAST)/final.png $(FLOW_COMPACT)/final.png
 	convert $(FLOW_FINAL)/final.png -resize 1200x doc/layout.png
 	convert $(FLOW_ECO)/patch.png -resize 1400x -colors 256 doc/eco_patch.png
 	convert $(FLOW_LP)/spares.png -resize 1600x -colors 256 doc/low_power_spares.png
 	convert $(FLOW_METAL)/metal.png -resize 1600x -colors 256 doc/metal_patch.png
 	convert $(FLOW_FAST)/final.png -resize 900x -colors 256 doc/fast_layout.png
+	convert $(FLOW_COMPACT)/final.png -resize 900x -colors 256 doc/compact_layout.png
 
 # The metal revision's used spare cells and routed nets
 $(FLOW_METAL)/metal.png: $(FLOW_METAL)/1_metal.odb flow/metal_picture.tcl

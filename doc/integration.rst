@@ -7,8 +7,11 @@ outline: the base revision, which flags holes, the final revision, which also fi
 up to 32 holes, (release 1.1) the ECO revision, the final revision with a programmable
 fill limit, patched on its routed layout, (release 1.2) the low-power revision, and (release
 1.3) the metal revision, the low-power revision with an output stall bit, made with metal
-alone, and (release 1.4) the fast grade, the metal revision's function at 90 MHz. Every pin and SRAM macro has the same coordinates in all of them,
-so the chip floorplan does not change between them. The function and the floorplan are
+alone, and (release 1.4) the fast grade, the metal revision's function at 90 MHz. Every pin and
+SRAM macro has the same coordinates in all of them, so the chip floorplan does not change
+between them. The compact derivative (release 1.5), the metal revision's function with six
+SRAMs in a smaller outline of its own, is a separate block for another chip (section "Compact
+derivative"). The function and the floorplan are
 given in *Romansh-VSE specification*, and the ports, registers and every outcome at them in
 *Romansh-VSE interface*. The figures below come from the whole sign-off runs of route-a4 of the
 base and final revisions, of eco-fill of the ECO revision, and the project's own checks on
@@ -447,6 +450,68 @@ staggered rows across the band; legalization around the new placement puts 93 of
 cells at the low-power revision's coordinates and the rest within 10 um of them. Run
 fast-signoff gives these figures (``runs/fast_grade.rst``).
 
+Compact derivative
+==================
+
+The compact derivative (``romansh_vse_compact``, release 1.5) is the metal revision's function
+at 75 MHz for a chip with less room: each view's line memory has three SRAMs instead of four,
+and the block is laid out from RTL in an outline of its own. Every port matches the metal
+revision in every cycle from a reset, ``ID`` (0x56534003) and ``STATUS`` bit 7 included, so
+software and the chip's testbench need no change, and the clocks, resets, reset lengths,
+budgets and scan modes are the metal revision's. Everything physical differs: it is another
+block, with six SRAMs, not a respin.
+
+The die is 2,349.68 x 1,253.92 um (2.946 mm2, 1.874:1), 15.9% less than the earlier
+outline's 3.503 mm2, with the core 10.12 um in from the west and east edges and 10.88 um from
+the south and north. The left view's three SRAMs stand in the north row and the right view's
+in the south row, none turned, with the logic band of 356.26 um between them. Signals route
+on met1 to met4 and the clock tree and supply grid use met5 too, as in the other revisions.
+Every pin keeps its edge and its order along that edge from the metal revision, at these
+coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Interface
+     - Pins
+     - Edge and place (um from the die's lower left corner)
+   * - ``left_*``
+     - 32
+     - west, met3, y 695.30 to 737.46 at a pitch of 1.36
+   * - ``right_*``
+     - 32
+     - west, met3, y 517.14 to 559.30 at a pitch of 1.36
+   * - ``out_*``
+     - 25
+     - east, met3, y 610.98 to 643.62 at a pitch of 1.36
+   * - ``clk_reg``, ``rst_reg_n``, ``reg_*``
+     - 77
+     - north, met2, x 728.41 to 798.33 at a pitch of 0.92
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 21
+     - south, met2, x 1,507.19 to 1,525.59 at a pitch of 0.92
+
+The chip must do the following to use it.
+
+* Give the block its own place: 2,349.68 x 1,253.92 um, with the pins above. The abstract LEF
+  (``build/views/compact``) has the size, all 187 pins and its own obstructions, and the pin
+  order view the coordinates of each pin.
+* Run ``clk`` at up to 75 MHz with a 50% duty cycle and ``clk_reg`` at 25 MHz, hold ``rst_n``
+  low for at least 16 ``clk`` cycles, and time the video and register ports against the
+  metal revision's budgets (6.0, 8.7 and 16 ns outside).
+* Take the netlist, SPEF, Liberty models and SDC from ``build/views/compact`` and the GDS from
+  ``build/flow_compact/final.gds``.
+* Follow the compact layout's own scan chains: eight ``clk`` chains of 1,391 to 1,392 flops and
+  the ``clk_reg`` chain of 58, stitched anew.
+
+The clock pin is in the south row's tie channel, 341 um east of the band's centre, and the
+tree's root stands above it at the band's mid-height. The insertion delay is 3.235 ns at ss
+(mean 2.964 ns) and 1.190 ns at ff, within the 3.5 ns that the neighbours assume, and the port
+registers lie within 0.134 ns of the mean arrival at ss (run compact-d). The derivative
+carries the 24 spare sets of the low-power revision, whole, in two staggered rows across the
+band at a pitch of 200 um, every point of the band within 155 um of a set.
+
 What differs between the revisions
 ==================================
 
@@ -464,10 +529,10 @@ Hand-off views
 ==============
 
 ``make views`` (and ``make views_final``, ``make views_eco``, ``make views_lp``,
-``make views_metal`` and ``make views_fast``) builds each revision's views from its routed
-layout into ``build/views/base``, ``build/views/final``, ``build/views/eco``,
-``build/views/low_power``, ``build/views/metal`` and ``build/views/fast``; ``make signoff``
-builds all six.
+``make views_metal``, ``make views_fast`` and ``make views_compact``) builds each revision's
+views from its routed layout into ``build/views/base``, ``build/views/final``,
+``build/views/eco``, ``build/views/low_power``, ``build/views/metal``, ``build/views/fast`` and
+``build/views/compact``; ``make signoff`` builds all seven.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +560,7 @@ builds all six.
      - The merged layout with the SRAM macros (``build/flow_final`` for the final revision,
        ``build/flow_eco`` for the ECO revision, ``build/flow_lp`` for the low-power
        revision, ``build/flow_metal`` for the metal revision, ``build/flow_fast`` for the fast
-       grade).
+       grade, ``build/flow_compact`` for the compact derivative).
 
 A script of the project compares the two revisions' layouts (every pin's name, layer,
 coordinates and side, every SRAM's name, place and orientation, the die and the core) and

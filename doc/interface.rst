@@ -12,6 +12,12 @@ The fast grade runs ``clk`` at 11.111 ns (90 MHz) and is the metal revision at e
 register in every cycle from a reset. Where this document names the metal revision, the fast grade is
 meant too. Its own figures are the video budgets below and the core reset's length.
 
+The compact derivative (``romansh_vse_compact``) runs ``clk`` at 13.333 ns and is the metal
+revision at every port and register in every cycle from a reset, ``ID`` (0x56534003) included:
+only its line memory differs inside, three SRAMs a view in place of four (*Romansh-VSE
+specification*, section "Compact derivative"). Where this document names the metal revision,
+the compact derivative is meant too, with the metal revision's budgets and reset lengths.
+
 
 Ports
 =====
@@ -324,10 +330,10 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
    * - 0x00
      - ``ID``
      - [31:16] 0x5653, [15:8] ``MAX_DISP``, [7:0] revision: 0x01 in the base and final
-       revisions, 0x02 in the ECO and low-power revisions, 0x03 in the metal revision and
-       the fast grade
+       revisions, 0x02 in the ECO and low-power revisions, 0x03 in the metal revision, the
+       fast grade and the compact derivative
      - 0x56534001 at ``MAX_DISP`` 64 (ECO and low-power revisions 0x56534002, metal
-       revision and fast grade 0x56534003)
+       revision, fast grade and compact derivative 0x56534003)
      - RO
    * - 0x01
      - ``COMMIT``

@@ -2060,8 +2060,9 @@ low-power revision drew 80.9 mW in all and 32.7 mW in the logic (run lp-signoff)
 two banks of a view in both designs, so the six SRAMs should draw about the same 8.2 mW of
 Liberty power on top of the 30 mW assumed for them. The logic is the low-power revision's apart from the
 metal patch and the line memories. That gives an estimate of about 71 mW in all and about
-33 mW of logic, about 1.3 mW under its goal. Sign-off's power check on the routed layout gives
-the figures that count.
+33 mW of logic, about 1.3 mW under its goal. Sign-off's power check on the routed layout of
+run compact-d gives 70.35 mW in all and 32.20 mW in the logic, 1.80 mW under its goal; the
+six SRAMs draw 8.16 mW of Liberty power besides the 30 mW assumed.
 
 Checks
 ------
@@ -2099,8 +2100,8 @@ What stays thin or unchecked
      - Computed from the spare stage's placement rule on the planned outline. The layout's
        figure comes from the spare stage.
    * - Logic power on the workload at tt
-     - about 1.3 mW under 34 mW
-     - An estimate from the low-power revision's figures. The layout decides it.
+     - 1.80 mW under 34 mW
+     - 32.20 mW on run compact-d; a change that adds switching registers spends it.
    * - Read data of a bank on its capture step
      - no edge by construction
      - The 1 ns drop is not in the macro's Liberty view, so only the RTL assertion and the
@@ -2109,6 +2110,12 @@ What stays thin or unchecked
    * - Paths through the SRAMs
      - estimate
      - The macro has a typical-only timing view, so these slacks are estimates.
+   * - Clock insertion delay at ss
+     - 0.265 ns under 3.5 ns
+     - 3.235 ns on run compact-d, with the root above the clock pin; the root at the band's
+       centre reached 3.587 ns (run compact-c).
    * - Utilization after scan with the 24 spare sets
-     - 18,360 um2 under 48%
-     - 45.8% on the netlist of run synth-compact.
+     - 19,202 um2 under 48%
+     - 45.8% on the netlist of run synth-compact, on which the band was fixed; 45.69%
+       (379,143 um2) on the committed RTL, whose read pointer is derived from the write
+       pointer.

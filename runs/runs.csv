@@ -42,3 +42,9 @@ release-1.4,066624f,make signoff from a clean checkout and --release on the fast
 bench-ratio,a608e19,"sign-off's bench group on every configuration, coverage and mutants of the fast RTL at 11.111 ns",,,,,,,"bench 16 of 16 at 11.111 ns on the fast RTL (release 1.4's bench: 15 of 16); base, final, ECO, low-power and metal pass at 13.333 ns on release 1.4's cycle counts; coverage 99.1/99.3 %; mutants 29/30 and 17/20, survivors 7, 100, 101, 108 alike at every port over the 12 runs"
 fast-ratio-signoff,a82747b,whole sign-off of fast-t3 with the bench at 11.111 ns,0.201,0,0.084,none short,0,450890,"SIGNOFF PASS, 30 items; bench 16/16, coverage, mutants and gatesim 24/24 at 11.111 ns; record 18 of 18; 88.966 mW"
 release-1.4.1,7e6ec60,make signoff from a clean checkout and --release on the fast configuration,0.201,0,0.084,none short,0,450890,"SIGNOFF PASS on base, final, ECO, low-power, metal and fast (30, 30, 31, 30, 31, 30 items); own checks (four-state reset of the fast grade at 11.111 ns with 18 cycles), GDS comparison, four cycle comparisons and views pass; 107 min, exit 0; all six DEFs byte-equal to release 1.4's; --release on the fast configuration SIGNOFF PASS"
+synth-compact,uncommitted (before 38832c7),synthesis,,,,,,308089,"first form of rtl_compact/ (two free pointers, replaced before this commit): 22,312 cells, 11,214 flops, 378,244 um2 after scan; the band fixed at 46% of it with the 24 spare sets; the committed RTL: 22,246 cells, 377,401 um2 after scan"
+compact-a,uncommitted (before 06a87ce),placement,,,,,,,"spare pitch 194.1 um with the earlier offsets: the spare stage stopped, a point of the band 167.1 um from a set (limit 155); pitch core width over 11.65 with centred rows: 141.5 um"
+compact-b,uncommitted (before 38832c7),"whole sign-off, stopped after its netlist runs",,,,none,,,"first form of the RTL, three repair rounds: electrical failed (6 pins over the slew limit, 1.668 ns at most 1.5; one pin 229.1 fF over 209.7) on one rebuffered net; the pin-level checker did not compile alone; 71.1 mW, logic 32.94 mW"
+compact-c,06a87ce,whole sign-off and own checks,0.390,0,0.052,none,0,452590,"29 passed, record failed (no row yet); five repair rounds; clock insertion delay 3.587 ns at ss over 3.5 (own check failed), 270 registers over; 70.42 mW, logic 32.26 mW"
+compact-cts,06a87ce,clock tree stage on compact-c placement,,,,,,,"tree builder estimate of the latest sink: 3.138 ns at the band centre, 3.030 root above the pin, 2.926 with gate copies over at most 300 um, 3.283 with a trunk repeater, 3.524 with 12 registers a copy"
+compact-d,c6bc82c,"whole sign-off, own checks and views",0.411,0,0.076,none,0,451870,"29 passed, record failed (no row yet); insertion delay 3.235 ns at ss, 1.190 at ff; every own check and 13 view checks pass; 70.35 mW, logic 32.20 mW; die 2,946,311 um2 at 1.874:1; utilization 45.69%"

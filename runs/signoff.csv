@@ -47,6 +47,23 @@ romansh_vse-final,setup_slack_ns,0.65386
 romansh_vse-final,synth_cells,21650
 romansh_vse-final,timed_endpoints,46364
 romansh_vse-final,wire_length_um,2.11728e+06
+romansh_vse_compact,bench_cycles,21193
+romansh_vse_compact,bench_out_pixels_per_cycle,1
+romansh_vse_compact,cell_area_um2,451873
+romansh_vse_compact,core_area_um2,2.87024e+06
+romansh_vse_compact,die_area_um2,2.94631e+06
+romansh_vse_compact,die_aspect,1.87387
+romansh_vse_compact,excepted_endpoints,792
+romansh_vse_compact,exceptions,8
+romansh_vse_compact,hold_slack_ns,0.075656
+romansh_vse_compact,logic_power_mw,32.1979
+romansh_vse_compact,max_delays_ns,13.333
+romansh_vse_compact,period_ns,13.333
+romansh_vse_compact,power_mw,70.3537
+romansh_vse_compact,setup_slack_ns,0.410873
+romansh_vse_compact,synth_cells,22246
+romansh_vse_compact,timed_endpoints,46618
+romansh_vse_compact,wire_length_um,2.10175e+06
 romansh_vse_fast,bench_cycles,21234
 romansh_vse_fast,bench_out_pixels_per_cycle,1
 romansh_vse_fast,cell_area_um2,450886
