@@ -1,6 +1,6 @@
-==================================
-Romansh-VSE releases 1.0 to 1.4.1
-==================================
+================================
+Romansh-VSE releases 1.0 to 1.5
+================================
 
 Release 1.0 is commit cd83e3e of this repository; the commits after it change only the
 run records, the documents and the tools notes, which no build step reads. It holds both revisions of
@@ -498,3 +498,96 @@ No target of the specification is open, and ``signoff/pending`` is empty. These 
   port over the bench runs (survivor 101 is a stronger change than first argued, see the
   testbench notes), equality with the metal revision from a reset only, the macro's 1 ns
   read-data drop untimed, and the bench gaps on ``STATUS`` bit 7.
+
+Release 1.5
+===========
+
+Release 1.5 adds the compact derivative, ``romansh_vse_compact``: the metal revision's
+function at 75 MHz for a chip with less room, with each view's line memory in three SRAMs
+instead of four, laid out from RTL in an outline of its own, 2,349.68 x 1,253.92 um (2.946
+mm2, 15.9% under the earlier 3.503 mm2). Every port matches the metal revision in every cycle
+from a reset. The six earlier configurations stay as they are: their RTL, patches, bench and
+layout settings build the same databases as before.
+
+.. image:: compact_layout.png
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - RTL
+     - ``rtl_compact/vse_line_memory.sv``, listed by ``designs/romansh_vse_compact.json`` with
+       the metal revision's sources: a ring of 1,281 words a view in three banks, counted in
+       memory steps, with the read pointer derived from the write pointer, and the assertions
+       ``one_access_per_bank``, ``word_in_ring`` and ``no_edge_after_read``
+   * - Layout
+     - ``flow/settings_compact.tcl``: three unturned macros a row, the band fixed at 46% of the
+       measured netlist before rounding, the spare rows centred at a pitch of the core width
+       over 11.65, five repair rounds, the clock root above the clock pin and gate copies over
+       at most 300 um. The floorplan, placement regions, spare stage, clock tree stage and
+       layout checks take the bank count and an outline without turned macros; the four-bank
+       revisions keep their behaviour
+   * - Sign-off
+     - ``signoff/romansh_vse_compact.toml`` with the locked limits of the derivative and the
+       common settings; the SRAM macro's entry moves to ``signoff/romansh_vse.sram.toml`` for
+       the six earlier configurations and ``signoff/romansh_vse_compact.sram.toml`` for the
+       derivative, which binds the bank rules' checker into every macro instance
+   * - Checks
+     - ``make compare_compact`` (every port against the metal revision over the 12 bench runs)
+       and its bad input, the line memory's assertions and the bank rules at the macro's pins
+       on their bad inputs, the drain-step bench and the ring-pointer bench with theirs, and
+       the pins' edges and order against the metal revision's DEF with its bad input
+   * - CI
+     - The derivative's bench, coverage, mutants, comparison, line-memory checks and flow to
+       placement; the base and fast grade's coverage and mutants move to ``make signoff``
+
+Rebuilding
+----------
+
+``make signoff`` builds and signs off all seven configurations (base, final, ECO, low-power,
+metal, fast and compact), then runs the own checks, the five cycle comparisons and the views
+of each. ``signoff run signoff/romansh_vse_compact.toml --release`` judges the derivative's
+release bars.
+
+Status
+------
+
+Every configuration is signed off, the compact derivative with them. Release 1.5 is commit
+7d94433. ``make signoff`` from a clean checkout of it took 147 minutes and exited 0, with
+SIGNOFF PASS on the base, final, ECO, low-power, metal, fast and compact configurations (30,
+30, 31, 30, 31, 30 and 30 items). Every own check, the GDS comparison below mcon, the pin-edges
+check and the bank rules at the SRAM pins (and the failure of each on its bad input), the five
+cycle comparisons and every view check passed. The six earlier layouts came out byte-equal to
+release 1.4.1's, and the compact derivative's to run compact-s1's. ``signoff run
+signoff/romansh_vse_compact.toml --release`` gave SIGNOFF PASS (record
+``runs/release_1_5.rst``). The closure runs are in ``runs/compact_derivative.rst``. The commits
+after 7d94433 change only the records and the documents.
+
+Open items
+----------
+
+No target of the specification is open, and ``signoff/pending`` is empty. These limits stay
+for the compact derivative:
+
+* The logic draws 32.20 mW against 34 mW, 1.80 mW to spare, and the total 70.35 mW against
+  74 mW.
+* The clock insertion delay is 3.235 ns at ss against 3.5 ns, with the root above the clock
+  pin; at the band's centre it was 3.587 ns.
+* At the SRAM pins, the checker sees a capture step only when no stall comes between the read
+  and the capture, and one access per bank per step is checked in RTL runs only; the rest
+  rests on the RTL's assertions and the proof of the netlist against the RTL.
+* The drain bench checks the column invariant in the run, flush and tail phases and across a
+  reset, not in the pad phase nor with marker errors; those rest on the comparison at the
+  ports. Its overlap check, its reset play's bookkeeping and its output check after a reset
+  have not been seen to fail on a bad input.
+* Four mutant survivors: 29 and 100 alike at every port over the 12 bench runs and caught by
+  the drain bench from inside the block, 99 and 107 caught by no test (testbench notes of the
+  compact checks). No random-traffic lock-step run of them was made.
+* Timing through the SRAMs rests on their typical-only view and is an estimate.
+* The limits of release 1.4.1 hold for the earlier configurations.
+

@@ -111,8 +111,8 @@ clock buffers of ``clk``           2,324              2,282
 gate copies                        429                435
 power on the workload, tt          70.42 mW           70.35 mW
 logic power                        32.26 mW           32.20 mW
-die                                2,349.68 x 1,253.92 um, 2.946 mm2, 1.874:1 (both)
-utilization after scan, spares     45.69% (both)
+die area, aspect                   2.946 mm2, 1.874      2.946 mm2, 1.874
+utilization after scan, spares     45.69%             45.69%
 ================================== ================== ==================
 
 The goals are 74 mW in all and 34 mW in the logic; the logic has 1.80 mW to spare.

@@ -18,20 +18,23 @@ view's south, none turned, the logic band between them, video inputs west and ou
 
 ## Status
 
-Every configuration is signed off. Release 1.4.1 (commit 7e6ec60) signs off the fast grade,
-`romansh_vse_fast`, at its own 11.111 ns clock on the layout of release 1.4: run
-fast-ratio-signoff (commit a82747b) and the release run give SIGNOFF PASS with 30 items,
-the bench, coverage, mutants and netlist runs at 11.111 ns included, with +0.201 ns of setup
-slack, +0.084 ns of hold, 89.0 mW against 92.8 mW and 47.983% utilization. The testbench now
-holds the core reset for the clock's own minimum (18 cycles at 11.111 ns) and places its
-resets against a register access by core edges counted from the request (record
-[runs/bench_clock_ratio.rst](runs/bench_clock_ratio.rst)). `make signoff` from a clean
-checkout of 7e6ec60 gave SIGNOFF PASS on all six configurations with byte-equal layouts, and
-the fast grade's `--release` run passes (`runs/release_1_4_1.rst`). The thin margins are
-listed in the plan's fast grade section.
+Every configuration is signed off. Release 1.5 (commit 7d94433) adds the compact derivative,
+`romansh_vse_compact`: the metal revision's function at 75 MHz with each view's line memory in
+three SRAMs (a ring of 1,281 words in memory steps), laid out from RTL in a 2,349.68 x
+1,253.92 um outline, 2.946 mm2 against 3.503 mm2 before. Run compact-s1 (commit cf2b821) and
+the release run give SIGNOFF PASS with 30 items, `--release` included: +0.411 ns of setup
+slack, +0.076 ns of hold, 70.35 mW against 74 mW (logic 32.20 mW against 34 mW), 45.69%
+utilization and 3.235 ns of clock insertion delay at ss, with every port equal to the metal
+revision's in every cycle of the 12 bench runs (record
+[runs/compact_derivative.rst](runs/compact_derivative.rst)). `make signoff` from a clean
+checkout of 7d94433 gave SIGNOFF PASS on all seven configurations, the six earlier layouts
+byte-equal to release 1.4.1's (`runs/release_1_5.rst`). The thin margins are listed in the
+plan's compact derivative section.
 
 Earlier releases, each in [doc/release.rst](doc/release.rst):
 
+- 1.4.1 (commit 7e6ec60): the fast grade signed off at its own 11.111 ns clock on the layout of
+  release 1.4.
 - 1.4 (commit 066624f): the fast grade at 90 MHz, laid out and released with its bench item
   open at 11.111 ns.
 - 1.3 (commit 18f7de4): the metal revision, an output stall bit on 25 spare cells and met1 to
@@ -62,8 +65,9 @@ Earlier releases, each in [doc/release.rst](doc/release.rst):
 | power on the workload | 96.4 mW (56.3 mW of it in the SRAMs, an estimate) | 102.1 mW (56.3 mW in the SRAMs) | 102.2 mW (56.3 mW in the SRAMs) | 80.9 mW (48.2 mW in the SRAMs); logic 32.7 mW against the goal of 34 mW, total against 84 mW | 80.9 mW (48.2 mW in the SRAMs); logic 32.7 mW | 89.0 mW at 90 MHz (49.8 mW in the SRAMs); logic 39.2 mW against 40.8 mW, total against 92.8 mW | 70.4 mW (38.2 mW in the SRAMs, 30 mW of it assumed); logic 32.2 mW against 34 mW, total against 74 mW | route-a4, eco-fill, lp-signoff, metal-signoff, fast-ratio-signoff, compact-d |
 
 The figures come from the whole sign-off runs route-a4 (base and final, commit 6524956),
-eco-fill, lp-signoff (commit 6216d1c), metal-signoff (commit 4b52eb0) and fast-ratio-signoff
-(commit a82747b, on the layout of fast-t3), with the project's own checks on the same layouts. Runs are listed in
+eco-fill, lp-signoff (commit 6216d1c), metal-signoff (commit 4b52eb0), fast-ratio-signoff
+(commit a82747b, on the layout of fast-t3) and compact-d and compact-s1 (commits c6bc82c and
+cf2b821, one layout), with the project's own checks on the same layouts. Runs are listed in
 [runs/runs.csv](runs/runs.csv) with a record of each in `runs/`, and the sign-off figures of
 every revision are in `runs/signoff.csv`. Timing through the SRAMs rests on their
 typical-only view and is an estimate.
