@@ -84,5 +84,9 @@ CI
 --
 
 CI (``make ci`` through ``.ci/run`` from a clean clone with an empty ``HOME``) passed on
-7d94433 in 22 minutes 23 seconds while the release run shared the machine. A run with nothing
-else on the machine follows on the record's commit.
+7d94433 in 22 minutes 23 seconds while the release run shared the machine, and on dc77606,
+the record's first commit, in 20 minutes 11 seconds with nothing else running. It holds the
+compact derivative's bench (16 of 16), coverage and mutants, its cycle comparison with the
+metal revision and its line-memory, drain-step and ring-pointer checks with their bad inputs,
+and its flow through placement with the floorplan check, the own checks' bad inputs, the
+placed equivalence and the early sign-off.

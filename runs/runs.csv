@@ -49,4 +49,4 @@ compact-c,06a87ce,whole sign-off and own checks,0.390,0,0.052,none,0,452590,"29 
 compact-cts,06a87ce,clock tree stage on compact-c placement,,,,,,,"tree builder estimate of the latest sink: 3.138 ns at the band centre, 3.030 root above the pin, 2.926 with gate copies over at most 300 um, 3.283 with a trunk repeater, 3.524 with 12 registers a copy"
 compact-d,c6bc82c,"whole sign-off, own checks and views",0.411,0,0.076,none,0,451870,"29 passed, record failed (no row yet); insertion delay 3.235 ns at ss, 1.190 at ff; every own check and 13 view checks pass; 70.35 mW, logic 32.20 mW; die 2,946,311 um2 at 1.874:1; utilization 45.69%"
 compact-s1,cf2b821,whole sign-off of compact-d with --record,0.411,0,0.076,none,0,451873,"SIGNOFF PASS, 29 items, 17 figures written to runs/signoff.csv; coverage 99.2/99.3 %; mutants 29/30 and 17/20 (survivors 29, 99, 100, 107); 70.354 mW, logic 32.198 mW"
-release-1.5,7d94433,make signoff from a clean checkout and --release on the compact configuration,0.411,0,0.076,none,0,451873,"SIGNOFF PASS on base, final, ECO, low-power, metal, fast and compact (30, 30, 31, 30, 31, 30, 30 items); own checks, pin-edges and bank-rule bad inputs, GDS comparison, five cycle comparisons and views pass; 147 min, exit 0; six DEFs byte-equal to release 1.4.1, compact to compact-s1; --release on the compact configuration SIGNOFF PASS; CI 22 min 23 s on 7d94433 beside the release run"
+release-1.5,7d94433,make signoff from a clean checkout and --release on the compact configuration,0.411,0,0.076,none,0,451873,"SIGNOFF PASS on base, final, ECO, low-power, metal, fast and compact (30, 30, 31, 30, 31, 30, 30 items); own checks, pin-edges and bank-rule bad inputs, GDS comparison, five cycle comparisons and views pass; 147 min, exit 0; six DEFs byte-equal to release 1.4.1, compact to compact-s1; --release on the compact configuration SIGNOFF PASS; CI 22 min 23 s on 7d94433 beside the release run, 20 min 11 s on dc77606 alone"

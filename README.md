@@ -20,12 +20,12 @@ view's south, none turned, the logic band between them, video inputs west and ou
 
 Every configuration is signed off. Release 1.5 (commit 7d94433) adds the compact derivative,
 `romansh_vse_compact`: the metal revision's function at 75 MHz with each view's line memory in
-three SRAMs (a ring of 1,281 words in memory steps), laid out from RTL in a 2,349.68 x
-1,253.92 um outline, 2.946 mm2 against 3.503 mm2 before. Run compact-s1 (commit cf2b821) and
-the release run give SIGNOFF PASS with 30 items, `--release` included: +0.411 ns of setup
-slack, +0.076 ns of hold, 70.35 mW against 74 mW (logic 32.20 mW against 34 mW), 45.69%
-utilization and 3.235 ns of clock insertion delay at ss, with every port equal to the metal
-revision's in every cycle of the 12 bench runs (record
+three SRAMs (a ring of 1,281 words in memory steps), laid out from RTL in a 2,349.68 x 1,253.92
+um outline, 2.946 mm2 against 3.503 mm2 before. Run compact-s1 (commit cf2b821, which wrote its
+figures, 29 items) and the release run (30 items, `--release` included) give SIGNOFF PASS:
++0.411 ns of setup slack, +0.076 ns of hold, 70.35 mW against 74 mW (logic 32.20 mW against 34
+mW), 45.69% utilization and 3.235 ns of clock insertion delay at ss, with every port equal to
+the metal revision's in every cycle of the 12 bench runs (record
 [runs/compact_derivative.rst](runs/compact_derivative.rst)). `make signoff` from a clean
 checkout of 7d94433 gave SIGNOFF PASS on all seven configurations, the six earlier layouts
 byte-equal to release 1.4.1's (`runs/release_1_5.rst`). The thin margins are listed in the
