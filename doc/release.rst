@@ -552,7 +552,8 @@ Rebuilding
 ``make signoff`` builds and signs off all seven configurations (base, final, ECO, low-power,
 metal, fast and compact), then runs the own checks, the five cycle comparisons and the views
 of each. ``signoff run signoff/romansh_vse_compact.toml --release`` judges the derivative's
-release bars.
+release bars. ``doc/building.rst`` lists what ``make ci`` and ``make signoff`` run and every
+other target.
 
 Status
 ------
@@ -590,4 +591,6 @@ for the compact derivative:
   compact checks). No random-traffic lock-step run of them was made.
 * Timing through the SRAMs rests on their typical-only view and is an estimate.
 * The limits of release 1.4.1 hold for the earlier configurations.
+* ``make clean`` leaves the build folders of the compact derivative, of the whole sign-off
+  runs and of the base, ECO and low-power mutant runs, so a clean start needs ``rm -rf build``.
 
