@@ -7,8 +7,9 @@ nothing under ``build/`` is committed. Each configuration has a design file that
 and bench (``design.json`` for the base revision, ``designs/romansh_vse_NAME.json`` for the
 others) and a sign-off configuration in ``signoff/``. A stage keeps a stamp with the hash of
 its inputs and settings, so it is redone when their content changes and not for a new date.
-The thread counts are fixed in ``tools/tools.mk`` (four a tool) and the sign-off command runs
-with ``-j 8`` (``SIGNOFF_CORES``), so that a run repeats exactly.
+The thread counts are fixed, so that a run repeats exactly. Each tool of ``tools/tools.mk``
+runs on four threads, detailed routing on seven (``route_threads`` in ``flow/settings.tcl``)
+and the sign-off command with ``-j 8`` (``SIGNOFF_CORES``).
 
 Tools
 =====
@@ -16,9 +17,12 @@ Tools
 The build needs:
 
 - the synthesis, layout, simulation and equivalence tools of ``tools/README.rst``
-- OpenROAD, which draws the layout pictures
-- KLayout with its Python module at ``$PYTHON_EXE``, for the GDS merge and the GDS comparison
-  below mcon
+- OpenROAD, which runs the clock insertion delay check and one of the view check's timers and draws
+  the layout pictures
+- KLayout's Python module, in ``python3`` for the GDS merge and in ``$PYTHON_EXE`` for the GDS
+  comparison below mcon
+- the platforms of the OpenROAD flow scripts in ``$FLOW_HOME``, whose KLayout technology of
+  sky130hd the GDS merge reads
 - Verilator, in which the sign-off command runs the bench
 - Python 3, GNU make, patch and ImageMagick (``make picture`` scales the pictures)
 - the sky130A kit in ``$PDK_ROOT`` (``/opt/pdk`` unless set)
@@ -33,8 +37,8 @@ CI runs ``.ci/run``, which installs the Debian packages that are missing and the
 
     make ci
 
-It took 20 min 11 s on this machine with nothing else running (run release-1.5 in
-``runs/runs.csv``). It runs the following.
+It took 20 min 11 s on commit dc77606 with nothing else running on the build machine (run
+release-1.5 in ``runs/runs.csv``). It runs the following.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +54,7 @@ It took 20 min 11 s on this machine with nothing else running (run release-1.5 i
      - ``mutants_metal``, ``mutants_compact``
    * - Block delay against the shift register it replaces
      - ``block_delay``, ``block_delay_bad``
-   * - Cycle comparisons over every bench run
+   * - Cycle comparisons over every bench run, and their bad inputs on one run each
      - ``compare_lp``, ``compare_bad``, ``compare_metal``, ``compare_metal_bad``,
        ``compare_fast``, ``compare_fast_bad``, ``compare_compact``, ``compare_compact_bad``
    * - Compact line memory
@@ -59,15 +63,21 @@ It took 20 min 11 s on this machine with nothing else running (run release-1.5 i
    * - Synthesis of the base revision
      - ``synth``
    * - Compact derivative's flow through placement
-     - ``check_layout_compact``, ``check_layout_bad``, ``own_checks_bad_compact``,
-       ``equiv_placed_compact``, ``early_compact``
+     - ``check_layout_compact``, ``own_checks_bad_compact``, ``equiv_placed_compact``,
+       ``early_compact``
+   * - Floorplan check on its bad layout
+     - ``check_layout_bad``
 
-CI leaves to ``make signoff`` what needs a routed layout: the routed layouts themselves, the
-metal patch stage, every whole sign-off, the netlist runs, the own checks of the routed
-layouts, the GDS comparison below mcon, the pin-edges and bank-rule checks with their bad
-inputs, and the views. The coverage and mutant runs of the base, ECO, low-power and fast
-configurations are left to their whole sign-off in ``make signoff`` too, because their RTL and
-benches are those of releases 1.0 to 1.4.1.
+The checker of the bank rules at the SRAM pins runs in CI inside the compact derivative's
+bench and mutant runs. CI leaves to ``make signoff`` what needs a routed layout. That is the
+routed layouts themselves, the metal patch stage, every whole sign-off, the netlist runs, the
+own checks of the routed layouts, the GDS comparison below mcon, the pin-edges check and the
+views. To keep CI near 20 minutes, ``make signoff`` alone also runs the bank rules' bad
+inputs (``bank_rules_bad``), the comparison of the ECO and final revisions
+(``compare_eco_final``), the benches of the final, ECO and low-power revisions, and the
+coverage and mutant runs of the base, final, ECO, low-power and fast configurations, whose RTL
+and benches are those of releases 1.0 to 1.4.1. Each whole sign-off runs its configuration's
+bench, coverage and mutants.
 
 Sign-off
 ========
@@ -78,16 +88,18 @@ Sign-off
 
 From a clean checkout this builds the seven configurations to their routed layouts and runs
 one whole sign-off on each, one at a time. It then runs the project's own checks of every
-layout, the five cycle comparisons (low-power against ECO, ECO against final, metal against
-low-power, fast against metal, compact against metal) and the hand-off views of each
-configuration. The own checks and views run whatever the sign-off verdict, so that every miss
-shows, and the target fails when any of them fails. The run of release 1.5 took 147 minutes
+layout, the bad inputs of the pin-edges check, the bank rules and the GDS comparison
+(``pin_edges_bad``, ``bank_rules_bad``, ``gds_base_layers_bad``), the five cycle comparisons
+(low-power against ECO, ECO against final, metal against low-power, fast against metal,
+compact against metal) and the hand-off views of each configuration. The checks and views run
+whatever the sign-off verdict, so that every miss shows. The target fails when any sign-off
+run, check, comparison or view fails. The run of release 1.5 took 147 minutes
 (``runs/release_1_5.rst``). ``doc/release.rst`` gives the ``--release`` run of each release.
 
 Targets by configuration
 ========================
 
-The targets of the other configurations call those of the base revision with their own
+Most targets of the other configurations call those of the base revision with their own
 variables (``FLOW``, ``SYNTH_DIR``, ``RTL`` and the like). None means that the
 configuration has no target of its own for the step, though its whole sign-off may run it.
 The ECO and metal revisions have no placement of their own, because each is patched on a
@@ -306,6 +318,7 @@ Other checks and targets
    * - ``picture``
      - Redraws the pictures in ``doc/`` from the routed layouts.
    * - ``clean``
-     - Removes the stamps and most build folders. It leaves those of the compact derivative,
-       of the whole sign-off runs (``build/signoff``) and of the base, ECO and low-power mutant
-       runs, so ``rm -rf build`` is the way to start empty.
+     - Removes the stamps and the build folders that its recipe names. Others stay, among
+       them the compact derivative's synthesis, layout and sign-off folders, the whole
+       sign-off runs (``build/signoff``) and the base, ECO and low-power mutant runs, so
+       ``rm -rf build`` is the way to start empty.

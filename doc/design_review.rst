@@ -2,39 +2,37 @@
 Romansh-VSE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it, and each
-finding was worked through a concrete case and then fixed as stated below. Rows S1 to S3
-come from the same kind of review of the settled design, and rows O1 to O5 from the review
-of the outline amendment at RTL freeze (three macros and one turned macro in each row),
-which superseded R9. Rows P1 to P5 come from a review of the laid-out floorplan (run
-route-a2) by one reviewer with the requirements and the specification's floorplan sections,
-since the register port and the clock pins moved from the middle gap of the plan to the
-channels of the new rows. Rows E1 to E3 come from a review of the ECO revision before its
-layout, by one reviewer with the requirements, the changed sections of the specification
-and the interface, and the ECO plan, who also ran the patched RTL against a model of its
-own and a trial run of the ECO stage. Rows L1 to L8 come from a review of the low-power
-revision before its layout, by one reviewer with the requirements, the changed sections of
-the specification with the power plan, and the revision's RTL. The reviewer ran both
-revisions side by side on 49 million cycles of random traffic, stalls, core resets, register
-accesses and shift phases of its own (no mismatch at the ports), compared the block delay
-with a shift register in simulation and in an unbounded proof at a width of 2 bits, and
-timed the new gates' enables on the synthesized netlist before layout. It found no fault of
-the RTL. Rows M1 to M10 come from a review of the metal revision after its first
-layout, by one reviewer with the requirements, the specification's metal section, the
-interface rows of bit 7, the RTL patch, the patch plan and the layout's reports. The reviewer
-ran sign-off's frozen, antenna, equivalence, slack and electrical checks on that layout, the
+The plan was reviewed independently before design work, with only the requirements and the
+plan as inputs, and each finding was worked through a concrete case and then fixed as stated
+below. Rows S1 to S3 come from the same kind of review of the settled design, and rows O1 to
+O5 from the review of the outline amendment at RTL freeze (three macros and one turned macro
+in each row), which superseded R9. Rows P1 to P5 come from a review of the laid-out floorplan
+(run route-a2) with the requirements and the specification's floorplan sections, since the
+register port and the clock pins moved from the middle gap of the plan to the channels of the
+new rows. Rows E1 to E3 come from a review of the ECO revision before its layout, with the
+requirements, the changed sections of the specification and the interface, and the ECO plan.
+That review also ran the patched RTL against a model of its own and a trial run of the ECO
+stage. Rows L1 to L8 come from a review of the low-power revision before its layout, with the
+requirements, the changed sections of the specification with the power plan, and the
+revision's RTL. It ran both revisions side by side on 49 million cycles of random traffic,
+stalls, core resets, register accesses and shift phases of its own (no mismatch at the
+ports), compared the block delay with a shift register in simulation and in an unbounded
+proof at a width of 2 bits, and timed the new gates' enables on the synthesized netlist
+before layout. It found no fault of the RTL. Rows M1 to M10 come from a review of the metal
+revision after its first layout, with the requirements, the specification's metal section,
+the interface rows of bit 7, the RTL patch, the patch plan and the layout's reports. It ran
+sign-off's frozen, antenna, equivalence, slack and electrical checks on that layout, the
 clock latency script, and a four-state gate-level test of the routed netlist with a set and
 a clear at one edge, a stall through a core reset and port resets around a stall. It found
 no fault of the function, and three of the plan's statements untrue of the layout. Rows F1
 to F13 come from a review of the specification's fast grade section before the grade's RTL
-changes, by one reviewer with the requirements and the plan alone. The reviewer recomputed
-every figure of the section and checked the restructured depth compare against the old one
-over all 2^24 pairs of depths and thresholds. Rows C1 to C4 come from a review of the
-compact derivative's plan and draft limits before they were locked, by one reviewer with the
-requirements, the plan, the draft limits and the built design's documents. Rows D1 to D7 come
-from a review of the specification's compact derivative section before the derivative's RTL,
-by one reviewer with the requirements and the specification alone, who recomputed every
-figure of the section and both tables of memory steps.
+changes, with the requirements and the plan alone. It recomputed every figure of the section
+and checked the restructured depth compare against the old one over all 2^24 pairs of depths
+and thresholds. Rows C1 to C4 come from a review of the compact derivative's plan and draft
+limits before they were locked, with the requirements, the plan, the draft limits and the
+built design's documents. Rows D1 to D7 come from a review of the specification's compact
+derivative section before the derivative's RTL, with the requirements and the specification
+alone, which recomputed every figure of the section and both tables of memory steps.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +210,7 @@ figure of the section and both tables of memory steps.
    * - P3
      - ``out_valid``, ``left_ready`` and ``right_ready`` are gated with the synchronized
        reset from a synchronizer near the band's centre, so they are not straight from flops
-       as the port budgets assumed; by the reviewer's own constraints ``out_valid`` had
+       as the port budgets assumed; by the review's own constraints ``out_valid`` had
        about 0.3 ns left of its 3.58 ns.
      - medium
      - None in the frozen RTL, which gates them so that no port accepts a transfer during a

@@ -591,6 +591,8 @@ for the compact derivative:
   compact checks). No random-traffic lock-step run of them was made.
 * Timing through the SRAMs rests on their typical-only view and is an estimate.
 * The limits of release 1.4.1 hold for the earlier configurations.
-* ``make clean`` leaves the build folders of the compact derivative, of the whole sign-off
-  runs and of the base, ECO and low-power mutant runs, so a clean start needs ``rm -rf build``.
+
+``make clean`` leaves some build folders, among them the compact derivative's synthesis,
+layout and sign-off folders and the whole sign-off runs, so a clean start needs ``rm -rf
+build`` (``doc/building.rst``).
 
