@@ -1291,11 +1291,9 @@ ring_pointer_bad:
 	grep -q '^ERROR .*: not in the ring after 3 memory steps' $(RING_POINTER)/bad.log
 	@echo "the ring pointer bench fails on a free counter, as it should"
 
+# Empties the build area, whichever configurations wrote it, with no list of folders to keep up.
+# build/ may be a link to a cache folder: find -H follows that one link only, so the link stays
+# and what it points to is emptied, while links inside the build area are removed, not followed.
+# With no build/ there is nothing to remove.
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_FINAL_DIR) $(SYNTH_ECO_DIR) $(SYNTH_LP_DIR) $(SYNTH_METAL_DIR) $(EQ_DIR) \
-	  build/eq_lp $(FLOW) $(FLOW_FINAL) $(FLOW_ECO) $(FLOW_LP) $(FLOW_METAL) build/metal build/compare \
-	  build/signoff_bench_lp build/signoff_early_lp build/signoff_bench_metal build/signoff_mutants_metal \
-	  build/eco $(OWN) build/views build/cases.log build/signoff_bench_eco \
-	  build/signoff_bench build/signoff_bench_final build/signoff_early $(SYNTH_FAST_DIR) $(FLOW_FAST) build/eq_fast \
-	  build/signoff_bench_fast build/signoff_mutants_fast build/signoff_early_fast build/fast_baseline \
-	  build/signoff_fast_baseline
+	if [ -d build ]; then find -H build -mindepth 1 -delete; fi

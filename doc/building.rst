@@ -318,7 +318,4 @@ Other checks and targets
    * - ``picture``
      - Redraws the pictures in ``doc/`` from the routed layouts.
    * - ``clean``
-     - Removes the stamps and the build folders that its recipe names. Others stay, among
-       them the compact derivative's synthesis, layout and sign-off folders, the whole
-       sign-off runs (``build/signoff``) and the base, ECO and low-power mutant runs, so
-       ``rm -rf build`` is the way to start empty.
+     - Empties the build area, keeping ``build/`` itself when it is a link.

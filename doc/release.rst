@@ -555,6 +555,8 @@ of each. ``signoff run signoff/romansh_vse_compact.toml --release`` judges the d
 release bars. ``doc/building.rst`` lists what ``make ci`` and ``make signoff`` run and every
 other target.
 
+``make clean`` empties the build area, keeping ``build/`` itself when it is a link.
+
 Status
 ------
 
@@ -567,7 +569,7 @@ cycle comparisons and every view check passed. The six earlier layouts came out 
 release 1.4.1's, and the compact derivative's to run compact-s1's. ``signoff run
 signoff/romansh_vse_compact.toml --release`` gave SIGNOFF PASS (record
 ``runs/release_1_5.rst``). The closure runs are in ``runs/compact_derivative.rst``. The commits
-after 7d94433 change only the records and the documents.
+after 7d94433 change only the records, the documents and the ``clean`` target.
 
 Open items
 ----------
@@ -591,8 +593,4 @@ for the compact derivative:
   compact checks). No random-traffic lock-step run of them was made.
 * Timing through the SRAMs rests on their typical-only view and is an estimate.
 * The limits of release 1.4.1 hold for the earlier configurations.
-
-``make clean`` leaves some build folders, among them the compact derivative's synthesis,
-layout and sign-off folders and the whole sign-off runs, so a clean start needs ``rm -rf
-build`` (``doc/building.rst``).
 

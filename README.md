@@ -22,9 +22,9 @@ Every configuration is signed off. `make signoff` from a clean checkout of commi
 (release 1.5) gave SIGNOFF PASS on all seven, and the project's own checks, cycle comparisons
 and view checks passed (record [runs/release_1_5.rst](runs/release_1_5.rst)). Its seven DEFs
 are byte-equal to those of the runs named in the tables, as the release records show, so the
-figures hold for that commit. The commits after it change only documents and records. Timing
-through the SRAMs rests on their typical-only view and is an estimate. The open items and
-thin margins of each release are listed in [doc/release.rst](doc/release.rst).
+figures hold for that commit. The commits after it change only documents, records and the
+`clean` target. Timing through the SRAMs rests on their typical-only view and is an estimate.
+The open items and thin margins of each release are listed in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
