@@ -133,9 +133,9 @@ module vse_output (
     hole_done  <= pop & out_hole & ~rst;
   end
 
-  // Checks
+  // Checks, off during scan shift, where the gated flops move on every edge
   always_ff @(posedge clk) begin
-    if (!rst && step) begin
+    if (!rst && step && !scan_en) begin
       no_overflow: assert (!(push && spare_valid));
       partner_present: assert (!held_valid || held_odd || (px_valid && px_odd));
     end

@@ -108,9 +108,9 @@ module vse_warp_window #(
       cand[39] <= 1'b0;
   end
 
-  // Checks
+  // Checks, off during scan shift, where the gated flops move on every edge
   always_ff @(posedge clk) begin
-    if (!rst && step)
+    if (!rst && step && !scan_en)
       write_not_cleared: assert ((write & clear) == '0);
   end
 

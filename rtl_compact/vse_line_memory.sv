@@ -189,16 +189,16 @@ module vse_line_memory (
     stored_word <= read_data;
   end
 
-  // Checks
+  // Checks, off during scan shift, where the gated flops move on every edge
   // One access per bank per step; no word address past the ring's last word; and no
   // clock edge on a bank on the step after its read, when its capture flops load.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       one_access_per_bank: assert ((read_hit & write_hit) == '0);
       for (int b = 0; b < BANKS; b++) begin
         if (bank_enable[b])
           word_in_ring: assert (bank_address[b] <= LAST_WORD);
-        if (!scan_en && read_done[b])
+        if (read_done[b])
           no_edge_after_read: assert (!bank_enable[b]);
       end
     end

@@ -271,9 +271,9 @@ module vse_hole_fill (
   assign pixel_eol   = line_eol[DEPTH-1];
   assign pixel_eof   = line_eol[DEPTH-1] & eof_pending;
 
-  // Checks
+  // Checks, off during scan shift, where the gated flops move on every edge
   always_ff @(posedge clk) begin
-    if (!rst && step) begin
+    if (!rst && step && !scan_en) begin
       partner_present: assert (!held_valid || held_odd || (px_valid && px_odd));
       eof_with_eol: assert (!held_valid || !held_eof || held_eol);
       one_row_end: assert (!held_valid || !held_eol || !eof_pending);

@@ -129,9 +129,9 @@ module vse_line_memory (
     stored_word <= read_word;
   end
 
-  // Checks
+  // Checks, off during scan shift, where the gated flops move on every edge
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && !scan_en)
       one_access_per_bank: assert ((read_hit & write_hit) == 4'b0000);
   end
 
