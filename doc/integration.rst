@@ -65,9 +65,10 @@ Clocks and resets
    * - Input
      - What the chip provides
    * - ``clk``
-     - 75 MHz (13.333 ns) in ``func`` and 25 MHz (40 ns) in ``shift``. The duty cycle must
-       be close to 50%, because the line memories give their read data after the falling
-       edge and the capture flops take it at the next rising edge.
+     - 75 MHz (13.333 ns) in ``func`` and 25 MHz (40 ns) in ``shift``. It may run at its
+       rated frequency or slower. The duty cycle must be close to 50%, because the line
+       memories give their read data after the falling edge and the capture flops take it at
+       the next rising edge.
    * - ``clk_reg``
      - 25 MHz (40 ns) in both modes, asynchronous to ``clk``. No phase relation is needed.
    * - ``rst_n``
@@ -78,10 +79,11 @@ Clocks and resets
 
 Both resets are synchronized inside the block, so they may be asserted and released at
 any time, and either domain can be reset alone. A clock must run during its own reset,
-because the reset acts on clock edges. When both resets are asserted together, a register
-access that was in flight may still land once after the core reset ends and is never
-acknowledged, so the register master should drop its request and repeat any access that
-it needs after the resets.
+because the reset acts on clock edges. When both resets are asserted together, at their
+minimum lengths or longer, a register access that was in flight is not performed and gets
+no ``reg_ack``. Only where ``rst_reg_n`` falls after ``rst_n`` can it still land once after
+the core reset ends, without ``reg_ack``. The register master should drop its request and
+repeat any access that it needs after the resets.
 
 The clock insertion delay from the ``clk`` pin, read on the routed layouts with sign-off's
 extraction and without OCV derates:
@@ -210,10 +212,11 @@ eight chains on ``clk``, and ``scan_in[8]`` and ``scan_out[8]`` the one chain on
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 40 ns. ``scan_en`` opens every
 clock gate, so each chain shifts one bit per edge of its clock. In ``func``, ``scan_en``
-must be held at 0 and never toggles. Shifting also clocks the SRAMs with random control,
-so their contents are lost, which the function allows because no output depends on memory
-contents from before a frame's row 0. Apply a core reset after a scan test before the
-block is used again.
+must be held at 0 and never toggles. The video inputs and ``out_ready`` are free while
+``scan_en`` is 1. Shifting also clocks the SRAMs with random control, so their contents
+are lost, which the function allows because no output depends on memory contents from
+before a frame's row 0. Apply a core reset after a scan test before the block is used
+again.
 
 
 Power
@@ -518,11 +521,11 @@ What differs between the revisions
 The final revision adds the hole filler between the blender and the output stage. It fills
 each run of up to 32 holes along a row from its farther (background) border and leaves
 longer runs flagged. The output stream, its markers and the hole flag keep their protocol,
-but every pixel leaves 33 steps later, a filled pixel has ``out_hole`` low, and
-``HOLE_COUNT`` counts the holes that leave the block, after the fill. The end-of-frame drain
-grows to ``MAX_DISP + 64`` steps. The pins, macros, outline, clocks, register map and
-budgets are the same; the timing views, netlist and parasitics differ and are delivered for
-each revision.
+but every pixel leaves 32 steps later than in the base revision, a filled pixel has
+``out_hole`` low, and ``HOLE_COUNT`` counts the holes that leave the block, after the fill.
+The end-of-frame drain grows to ``MAX_DISP + 64`` steps. The pins, macros, outline, clocks,
+register map and budgets are the same; the timing views, netlist and parasitics differ and
+are delivered for each revision.
 
 
 Hand-off views

@@ -238,9 +238,10 @@ undefined.
 
 The two inputs have independent handshakes, but the block consumes them in lockstep, one
 pixel from each per step. Each input skid buffer holds two pixels, so one stream can run
-two pixels ahead of the other before its ready falls. Ready also stays low while the block
-pads or flushes a row, while the other stream is being dropped, while the output is
-stalled and the skid buffer is full, and during the core reset.
+two pixels ahead of the other before its ready falls. While the block pads or flushes a
+row, while the other stream is being dropped and while the output is stalled, it takes no
+pixel from a skid buffer, so that buffer's ready falls once it holds two pixels. Ready is
+also low during the core reset.
 
 Frames in and out
 -----------------
@@ -294,8 +295,8 @@ A first synchronizer stage that resolves late adds one edge of its own clock whe
    * - The core performs the access (a write lands in the register file, a read is held)
        and raises the acknowledge level.
      - ``clk``
-     - third ``clk`` edge after the request level rises (fourth if late), 27 to 53 ns
-       after edge 0 (22 to 44 ns in the fast grade)
+     - third ``clk`` edge after the request level rises (fourth if late), 26.7 to
+       53.3 ns after edge 0 (22.2 to 44.4 ns in the fast grade)
    * - The port raises ``reg_ack`` for one cycle with ``reg_rdata`` and drops the request
        level.
      - ``clk_reg``
@@ -310,7 +311,8 @@ A first synchronizer stage that resolves late adds one edge of its own clock whe
 The latency from the sampling edge to ``reg_ack`` is therefore 3 to 5 ``clk_reg``
 cycles, and the master sees ``reg_ack`` one edge later. Back to back, one access takes 6 to
 10 ``clk_reg`` cycles (240 to 400 ns). A request raised before the port can take it simply
-waits.
+waits. The latencies in ``clk_reg`` cycles, here and under `Resets`_, are those at the
+rated ``clk`` period.
 
 Register map
 ------------
@@ -386,8 +388,9 @@ field read 0 and are ignored in a write. Writes to read-only registers are ignor
      - RW1C, sticky
    * - 0x11
      - ``FRAME_COUNT``
-     - [31:0] frames finished, counted when a pixel with ``out_eof`` is taken. A read
-       also takes the snapshots below.
+     - [31:0] frames finished, counted with the frame's hole count at the ``clk`` edge
+       after the one at which a pixel with ``out_eof`` is taken. A read also takes the
+       snapshots below.
      - 0
      - RO
    * - 0x12
@@ -457,6 +460,13 @@ Registers and the frame
 Status and counters
 -------------------
 
+``STATUS`` bits 0 to 6 are set, and a dropped pixel is counted in ``DROP_COUNT``, at the
+``clk`` edge after the one that consumes or drops the pixel (``DROP_y`` with the ``eof``
+that starts the drop, ``LOST_EOF`` and ``DROP_x`` with the dropped pixel that reaches the
+limit). That edge comes after the pixel is taken and no later than the take of its stream's
+second pixel after it. A read or clear that lands in between may find the bit or the count
+either way.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
@@ -464,9 +474,9 @@ Status and counters
    * - Case
      - Outcome
    * - A read of ``FRAME_COUNT`` lands at the edge at which a pixel with ``out_eof`` is
-       taken.
+       taken or at the next edge.
      - Returns the count before that frame. The snapshots take the hole count of the
-       frame before and the drop count as they stood before that edge. The next read
+       frame before and the drop count as it stood before the landing edge. The next read
        returns the count plus 1.
    * - ``FRAME_COUNT`` is read, a frame ends, then ``HOLE_COUNT`` and ``DROP_COUNT`` are
        read.
@@ -563,8 +573,8 @@ not checked for ``eol``, and their ``eof`` only ends the drop.
      - as for 1
      - The limit is 1,280 pixels.
 
-Every frame, however it ended, counts once in ``FRAME_COUNT`` when its ``out_eof`` is
-taken.
+Every frame, however it ended, counts once in ``FRAME_COUNT``, at the ``clk`` edge after
+the one at which its ``out_eof`` is taken.
 
 Output stall
 ------------
@@ -643,6 +653,10 @@ again.
        both resets at their minimum lengths, the port's cleared request has passed the
        core's synchronizer before the core leaves its reset, so the access is not
        performed.
+   * - One reset falls while the other is in effect, during an access.
+     - ``reg_ack`` comes at most once, and never for an access that the port reset cut
+       off. The access is performed at most once, and a written register ends at the
+       written value or its reset value.
    * - An access starts in the first ``clk_reg`` cycle after both resets end.
      - Performed once and acknowledged with the normal latency.
 

@@ -44,7 +44,7 @@ Units
    * - Module
      - Function
    * - ``romansh_vse``
-     - Top level. Holds the ports, the parameter ``MAX_DISP`` (default 48) and the
+     - Top level. Holds the ports, the parameter ``MAX_DISP`` (default 64) and the
        window size ``W = MAX_DISP + 2``.
    * - ``vse_input_skid``
      - Two-entry skid buffer for one input stream. Its ready output comes from a flop.
@@ -193,7 +193,7 @@ The disparity is ``min(MAX_DISP, (depth * factor + 32) >> 6)``, where the factor
 unsigned 2.6 number (0x40 is 1.0). The left view's target is ``x - disp`` and the
 right's is ``x + disp``. A target outside 0..1279 is dropped. With the reset factor of
 0x20 (0.5), a depth of 64 moves a pixel by ``(64 * 32 + 32) >> 6 = 32`` columns, and any
-depth of 95 or more gives the maximum of 48.
+depth of 127 or more gives the maximum of 64.
 
 Warp window
 -----------
@@ -467,8 +467,8 @@ error is recovered at the frame and leaves a sticky status bit.
   tail row as FLUSH). The other stream is then dropped, which means its pixels up to and
   including its own eof are consumed and discarded, counted in ``DROP_COUNT``, and
   ``DROP_L`` or ``DROP_R`` is set for it. The stream that ended waits with a full skid
-  buffer and its ready low. Dropping takes one pixel per cycle and runs alongside the
-  flush.
+  buffer and its ready low. Dropping takes one pixel per cycle, runs alongside the flush
+  and goes on while the output is stalled.
 
 The lost-eof rule
 -----------------
@@ -973,9 +973,10 @@ Final revision
 The final revision adds ``vse_hole_fill`` between the blender and the output stage. The
 4:2:2 pair step moves from the output stage to the filler's input, so the filler works on
 4:2:2 words: Y, C and the hole flag in 21 bits, plus the eol flag, with one flag for the
-single row end that 32 words can hold. Every pixel is delayed by exactly 33 steps, and the
-drain grows to ``MAX_DISP + 64`` steps to cover it. The filler keeps the colour and depth
-of the pixels that border a run of holes in side registers. The rule, per output row:
+single row end that 32 words can hold. Every pixel leaves exactly 32 steps later than in the
+base revision, and the drain grows to ``MAX_DISP + 64`` steps to cover it. The filler keeps
+the colour and depth of the pixels that border a run of holes in side registers. The rule,
+per output row:
 
 #. A run is a maximal set of hole pixels from column a to column b of one row, of length
    L = b - a + 1. Runs never cross rows. Its borders are a - 1 (if a > 0) and b + 1 (if
