@@ -1846,12 +1846,13 @@ four-bank memory, which writes the marks present on each memory step just as the
 memory does one step later. Those words belong to the flush row, which only the next frame's
 row 0 reads, with its stored side invalid, so no port sees them.
 
-Three assertions in the RTL check the rules in every RTL simulation, outside the core reset:
+Three assertions in the RTL check the rules in every RTL simulation, outside the core reset
+and while ``scan_en`` is low:
 
 * ``one_access_per_bank``: no bank is read and written in the same step.
 * ``word_in_ring``: no enabled bank gets a word address past 426.
 * ``no_edge_after_read``: a bank is not enabled on the step after its read, while its capture
-  flops wait to load. This one is also off while ``scan_en`` is high.
+  flops wait to load.
 
 The RTL's assertions do not reach a netlist. At the macro's pins two of the rules show, and a
 checker bound into every instance of the macro's model checks them in every run that sign-off
