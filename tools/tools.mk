@@ -18,6 +18,9 @@ PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # Four-state simulation
 SIM := poppy sim --threads $(SIM_THREADS)
 
+# Failed assertions of a simulation log, one line each: the time in ps and the scope
+SIM_FAILURES := awk '/^ +Time: [0-9]+ +Scope: / { print $$2, $$4 }'
+
 # Equivalence of a gate netlist with the RTL: --netlist, --out, RTL files
 EQ := python3 tools/eqcheck.py --threads $(EQ_THREADS) --wall 3600
 
