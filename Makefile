@@ -537,7 +537,7 @@ mutants_eco: eco_src
 ci: lint lint_lp lint_metal lint_fast lint_compact bench bench_metal mutants_metal bench_fast bench_compact \
     mutants_compact block_delay block_delay_bad compare_lp compare_bad compare_metal compare_metal_bad compare_fast \
     compare_fast_bad compare_compact compare_compact_bad compact_assertions_bad compact_drain compact_drain_bad \
-    ring_pointer ring_pointer_bad \
+    ring_pointer ring_pointer_bad shift_inputs shift_inputs_bad \
     synth check_layout_compact check_layout_bad own_checks_bad_compact equiv_placed_compact early_compact
 
 check_layout_lp: placed_lp
@@ -1170,12 +1170,12 @@ define assertion_fires
 	  $(patsubst $(COMPACT_MEMORY),$(COMPACT_CHECKS)/assertions/$(1).sv,$(RTL_COMPACT)) \
 	  $(METAL_SRC)/tests/tb/romansh_vse_tb.sv $(ASSERTION_RUN) > $(COMPACT_CHECKS)/assertions/$(1).log 2>&1; then \
 	  echo "$(1): the bench passed the faulty line memory"; exit 1; fi
-	grep -m1 'Scope: ' $(COMPACT_CHECKS)/assertions/$(1).log | \
-	  grep -Eq 'Scope: romansh_vse_tb\.dut\.u_(left|right)_view\.u_memory\.$(1)$$'
-	if grep 'Scope: .*\.u_memory\.' $(COMPACT_CHECKS)/assertions/$(1).log | grep -v '\.u_memory\.$(1)$$'; then \
+	$(SIM_FAILURES) $(COMPACT_CHECKS)/assertions/$(1).log | sed -n 1p | \
+	  grep -Eq ' romansh_vse_tb\.dut\.u_(left|right)_view\.u_memory\.$(1)$$'
+	if $(SIM_FAILURES) $(COMPACT_CHECKS)/assertions/$(1).log | grep '\.u_memory\.' | grep -v '\.u_memory\.$(1)$$'; then \
 	  echo "$(1): another assertion of the line memory failed as well"; exit 1; fi
-	@echo "$(1) fails first on its faulty line memory, $$(grep -c 'u_memory\.$(1)$$' \
-	  $(COMPACT_CHECKS)/assertions/$(1).log) times, and no other assertion of the line memory fails"
+	@echo "$(1) fails first on its faulty line memory, $$($(SIM_FAILURES) $(COMPACT_CHECKS)/assertions/$(1).log | \
+	  grep -c 'u_memory\.$(1)$$') times, and no other assertion of the line memory fails"
 
 endef
 
@@ -1290,6 +1290,109 @@ ring_pointer_bad:
 	  { echo "the ring pointer bench did not fail a free counter"; exit 1; }
 	grep -q '^ERROR .*: not in the ring after 3 memory steps' $(RING_POINTER)/bad.log
 	@echo "the ring pointer bench fails on a free counter, as it should"
+
+# Scan shift with free video inputs on each configuration, with the RTL's assertions on. The bench
+# plays the workload case until both line memories and the pipeline hold pixels of frame 1, slows
+# clk to 40 ns and raises scan_en for 400 clk edges, at each of which the video inputs, out_ready
+# and scan_in take random values. scan_en then falls, clk returns to the configuration's period
+# and a core reset follows two edges later, so the state that the shift leaves also runs a few
+# functional edges with the inputs quiet. After the reset the whole case must match expected.hex
+# and status.hex. The bench cannot see the RTL's assertions, so a run passes only with exit 0,
+# BENCH PASS and no failed assertion in its log. All seven runs are made, each prints one line.
+SHIFT_BENCH := tests/scan/shift_inputs_tb.sv
+SHIFT_INPUTS := build/shift_inputs
+SHIFT_CONFIGS := base final eco low_power metal fast compact
+SHIFT_TIMEOUT := 300
+SHIFT_SEED := 1
+SHIFT_RTL_base := $(RTL)
+SHIFT_RTL_final := $(RTL_FINAL)
+SHIFT_RTL_eco := $(RTL_ECO)
+SHIFT_RTL_low_power := $(RTL_LP)
+SHIFT_RTL_metal := $(RTL_METAL)
+SHIFT_RTL_fast := $(RTL_FAST)
+SHIFT_RTL_compact := $(RTL_COMPACT)
+SHIFT_ARGS_base := +case_root=tests/cases
+SHIFT_ARGS_final := +case_root=tests/cases/final
+SHIFT_ARGS_eco := +case_root=tests/cases/final
+SHIFT_ARGS_low_power := +case_root=tests/cases/final
+SHIFT_ARGS_metal := +case_root=tests/cases/final
+SHIFT_ARGS_fast := +case_root=tests/cases/final $(FAST_PERIOD)
+SHIFT_ARGS_compact := +case_root=tests/cases/final
+
+# First failed assertion of a log, with the shift edge it fired at
+SHIFT_FIRST = $(SIM_FAILURES) $(1) | awk 'FNR == NR { if (/^shift: scan_en high/) { edges = $$5; start = $$12 }; next } \
+  scope == "" { time = $$1; scope = $$2 } \
+  END { if (scope == "") exit 1; edge = int((time - start) / 40000) + 1; \
+        where = start == "" ? "before the shift ended" : time < start ? "before the shift" : \
+                edge > edges ? "after the shift" : "at shift edge " edge; \
+        printf "%s fails first, %s (%s ps)\n", scope, where, time }' $(1) -
+
+# $(1) the configuration, $(2) its folder, $(3) its files
+define shift_play
+	@mkdir -p $(2)
+	if timeout $(SHIFT_TIMEOUT) $(SIM) --top shift_inputs_tb $(BENCH_MODELS) $(3) $(SHIFT_BENCH) $(SHIFT_ARGS_$(1)) \
+	  +seed=$(SHIFT_SEED) > $(2)/sim.log 2>&1; then echo 0 > $(2)/exit; else echo $$? > $(2)/exit; fi
+
+endef
+
+define shift_verdict
+	@log=$(2)/sim.log; \
+	  if [ "$$(cat $(2)/exit)" = 0 ] && grep -qx 'BENCH PASS' $$log && [ -z "$$($(SIM_FAILURES) $$log)" ]; then \
+	    echo "PASS shift_inputs $(1): $$(grep -m1 '^case .* after the shift:' $$log)" | tee $(2)/verdict; \
+	  else \
+	    echo "FAIL shift_inputs $(1): exit $$(cat $(2)/exit), $$(grep -m1 -E '^BENCH (PASS|FAIL)$$' $$log || \
+	      echo 'no bench verdict'), $$($(SIM_FAILURES) $$log | wc -l) failed assertions, \
+	      $$($(call SHIFT_FIRST,$$log) || echo 'none')" | tee $(2)/verdict; \
+	  fi
+
+endef
+
+.PHONY: shift_inputs shift_inputs_bad
+
+shift_inputs: metal_src
+	rm -rf $(SHIFT_INPUTS)
+	$(foreach config,$(SHIFT_CONFIGS),$(call shift_play,$(config),$(SHIFT_INPUTS)/$(config),$(SHIFT_RTL_$(config))))
+	$(foreach config,$(SHIFT_CONFIGS),$(call shift_verdict,$(config),$(SHIFT_INPUTS)/$(config)))
+	test $$(cat $(SHIFT_INPUTS)/*/verdict | grep -c '^PASS') = $(words $(SHIFT_CONFIGS))
+
+# The same bench on copies of each configuration's guarded files without the scan_en term of
+# their checks, three lines in each configuration (the line memory, the warp window, and the
+# output stage or the hole filler). Each run must report the assertion named below first. Both
+# views fire at the same edge, so either may be reported. The first one depends on the seed: with
+# seed 4 the low-power filler's partner_present comes before its line memory.
+SHIFT_BAD := build/shift_inputs_bad
+SHIFT_GUARDS := 3
+SHIFT_FAILS_base := u_(left|right)_view\.u_memory\.one_access_per_bank
+SHIFT_FAILS_final := u_(left|right)_view\.u_memory\.one_access_per_bank
+SHIFT_FAILS_eco := u_(left|right)_view\.u_memory\.one_access_per_bank
+SHIFT_FAILS_low_power := u_(left|right)_view\.u_memory\.one_access_per_bank
+SHIFT_FAILS_metal := u_(left|right)_view\.u_memory\.one_access_per_bank
+SHIFT_FAILS_fast := u_(left|right)_view\.u_memory\.one_access_per_bank
+SHIFT_FAILS_compact := u_fill\.partner_present
+
+define shift_fails
+	rm -rf $(SHIFT_BAD)/$(1)
+	@mkdir -p $(SHIFT_BAD)/$(1)
+	files=; for file in $(SHIFT_RTL_$(1)); do \
+	  if grep -q ' && !scan_en' $$file; then \
+	    mkdir -p $(SHIFT_BAD)/$(1)/$$(dirname $$file); \
+	    sed 's/ && !scan_en//' $$file > $(SHIFT_BAD)/$(1)/$$file; \
+	    diff $$file $(SHIFT_BAD)/$(1)/$$file >> $(SHIFT_BAD)/$(1)/guards.diff || true; \
+	    file=$(SHIFT_BAD)/$(1)/$$file; \
+	  fi; \
+	  files="$$files $$file"; \
+	done; \
+	test $$(grep -c '^>' $(SHIFT_BAD)/$(1)/guards.diff) = $(SHIFT_GUARDS) || \
+	  { echo "$(1): taking out the scan_en guards does not change $(SHIFT_GUARDS) lines"; exit 1; }; \
+	if timeout $(SHIFT_TIMEOUT) $(SIM) --top shift_inputs_tb $(BENCH_MODELS) $$files $(SHIFT_BENCH) $(SHIFT_ARGS_$(1)) \
+	  +seed=$(SHIFT_SEED) > $(SHIFT_BAD)/$(1)/sim.log 2>&1; then echo "$(1): the shift passed without the scan_en guards"; exit 1; fi
+	$(SIM_FAILURES) $(SHIFT_BAD)/$(1)/sim.log | sed -n 1p | grep -Eq ' shift_inputs_tb\.dut\.$(SHIFT_FAILS_$(1))$$'
+	@echo "$(1) without the scan_en guards: $$($(call SHIFT_FIRST,$(SHIFT_BAD)/$(1)/sim.log)), as it should"
+
+endef
+
+shift_inputs_bad: metal_src
+	$(foreach config,$(SHIFT_CONFIGS),$(call shift_fails,$(config)))
 
 # Empties the build area, whichever configurations wrote it, with no list of folders to keep up.
 # build/ may be a link to a cache folder: find -H follows that one link only, so the link stays

@@ -60,6 +60,8 @@ release-1.5 in ``runs/runs.csv``). It runs the following.
    * - Compact line memory
      - ``compact_assertions_bad``, ``compact_drain``, ``compact_drain_bad``, ``ring_pointer``,
        ``ring_pointer_bad``
+   * - Scan shift with the video inputs free, on all seven configurations
+     - ``shift_inputs``, ``shift_inputs_bad``
    * - Synthesis of the base revision
      - ``synth``
    * - Compact derivative's flow through placement
@@ -94,7 +96,8 @@ layout, the bad inputs of the pin-edges check, the bank rules and the GDS compar
 compact against metal) and the hand-off views of each configuration. The checks and views run
 whatever the sign-off verdict, so that every miss shows. The target fails when any sign-off
 run, check, comparison or view fails. The run of release 1.5 took 147 minutes
-(``runs/release_1_5.rst``). ``doc/release.rst`` gives the ``--release`` run of each release.
+(``runs/release_1_5.rst``). *Romansh-VSE releases 1.0 to 1.5* gives the ``--release`` run of
+each release.
 
 Targets by configuration
 ========================
@@ -307,6 +310,12 @@ Other checks and targets
        eight bad inputs.
    * - ``ring_pointer``, ``ring_pointer_bad``
      - The compact line memory started in each of the 2,048 write-pointer states.
+   * - ``shift_inputs``, ``shift_inputs_bad``
+     - A scan shift of 400 ``clk`` edges at 40 ns in the middle of a frame, with the video
+       inputs, ``out_ready`` and ``scan_in`` at random and the RTL's assertions on, then a core
+       reset and a whole case checked against its expected output, on each configuration. The
+       bad input takes the ``scan_en`` term out of each configuration's checks, and the first
+       assertion to fail must be the one named for it.
    * - ``equiv_fast_metal``, ``equiv_fast_metal_bad``
      - The fast RTL proved equal to the metal revision's synthesized netlist. Neither ``make
        ci`` nor ``make signoff`` runs it.

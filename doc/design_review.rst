@@ -325,9 +325,11 @@ alone, which recomputed every figure of the section and both tables of memory st
      - In every revision the RTL assertions fire while ``scan_en`` is 1, since they are
        masked by the core reset only.
      - note
-     - Not changed: the units are release 1.0's, and no bench drives ``scan_en`` on the
-       RTL. A bench that does must mask them.
-     - None.
+     - Every functional assertion of the RTL holds only while ``scan_en`` is 0 and the core
+       is out of reset, in every revision. No netlist changes.
+     - ``make shift_inputs`` shifts with the video inputs and ``out_ready`` at random on all
+       seven configurations, then plays a case. ``make shift_inputs_bad`` sees the unguarded
+       checks fire.
    * - M1
      - The plan said every other net is held and the clock tree is unchanged but for one
        sink. In the first layout a gated clock leaf whose met1 crossed a used spare pin was

@@ -552,8 +552,8 @@ Rebuilding
 ``make signoff`` builds and signs off all seven configurations (base, final, ECO, low-power,
 metal, fast and compact), then runs the own checks, the five cycle comparisons and the views
 of each. ``signoff run signoff/romansh_vse_compact.toml --release`` judges the derivative's
-release bars. ``doc/building.rst`` lists what ``make ci`` and ``make signoff`` run and every
-other target.
+release bars. *Building and testing Romansh-VSE* lists what ``make ci`` and ``make signoff``
+run and every other target.
 
 ``make clean`` empties the build area, keeping ``build/`` itself when it is a link.
 
