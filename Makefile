@@ -661,11 +661,12 @@ bank_rules_bad: metal_src
 	    read_ahead_4) edit='s/\(write_bank == 2.d0\) \? 10.d1 : 10.d2/(write_bank == 2'"'"'d2) ? 10'"'"'d2 : 10'"'"'d1/; s/2.d0: *read_bank = 2.d2;/2'"'"'d0: read_bank = 2'"'"'d1;/; s/2.d1: *read_bank = 2.d0;/2'"'"'d1: read_bank = 2'"'"'d2;/; s/default: read_bank = 2.d1;/default: read_bank = 2'"'"'d0;/' ;; \
 	  esac; \
 	  mkdir -p $(BANK_RULES_BAD)/$$fault; \
-	  sed -E "$$edit" rtl_compact/vse_line_memory.sv | sed '/^  \/\/ Checks$$/,/^  end$$/d' \
+	  sed -E "$$edit" rtl_compact/vse_line_memory.sv | sed '/^  \/\/ Checks\b/,/^  end$$/d' \
 	    > $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; \
 	  if cmp -s rtl_compact/vse_line_memory.sv $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; then \
 	    echo "the $$fault copy equals the line memory"; exit 1; fi; \
-	  ! grep -q 'assert' $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; \
+	  if grep -q 'assert' $(BANK_RULES_BAD)/$$fault/vse_line_memory.sv; then \
+	    echo "the $$fault copy still holds the line memory's assertions"; exit 1; fi; \
 	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["files"] = [sys.argv[2] if f.endswith("rtl_compact/vse_line_memory.sv") else f for f in d["files"]]; \
 	    d["bench"]["plusargs"] = [sys.argv[3]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
