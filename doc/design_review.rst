@@ -322,8 +322,8 @@ alone, which recomputed every figure of the section and both tables of memory st
        plan limits the equality to runs from a reset.
      - ``make compare_lp`` compares every port, data included, from a reset.
    * - L8
-     - In every revision the RTL assertions fire while ``scan_en`` is 1, since they are
-       masked by the core reset only.
+     - In every revision the RTL assertions were masked by the core reset only, so they
+       fired while ``scan_en`` was 1.
      - note
      - Every functional assertion of the RTL holds only while ``scan_en`` is 0 and the core
        is out of reset, in every revision. No netlist changes.

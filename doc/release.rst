@@ -568,8 +568,12 @@ check and the bank rules at the SRAM pins (and the failure of each on its bad in
 cycle comparisons and every view check passed. The six earlier layouts came out byte-equal to
 release 1.4.1's, and the compact derivative's to run compact-s1's. ``signoff run
 signoff/romansh_vse_compact.toml --release`` gave SIGNOFF PASS (record
-``runs/release_1_5.rst``). The closure runs are in ``runs/compact_derivative.rst``. The commits
-after 7d94433 change only the records, the documents and the ``clean`` target.
+``runs/release_1_5.rst``). The closure runs are in ``runs/compact_derivative.rst``. After 7d94433
+the RTL's assertions hold only while ``scan_en`` is 0, which changes no netlist, and a scan
+shift test joins the project's own tests. ``make signoff`` from a clean checkout of commit
+c072b31 gave SIGNOFF PASS on all seven configurations again, with the same netlists and DEFs,
+and failed only on the ``bank_rules_bad`` target, which 3e33aa4 mends (record
+``runs/scan_guards.rst``).
 
 Open items
 ----------
