@@ -115,7 +115,7 @@ stopped as it should::
 
 Run scan-guards-b, on commit 3e33aa4 from 04:03, is the whole ``make signoff`` again, with
 the project's lock folder beside the clone. Its netlists and DEFs came out byte-equal again
-(the hashes above), and five configurations gave SIGNOFF PASS with the lock item judged, as
+(the hashes above), and six configurations gave SIGNOFF PASS with the lock item judged, as
 in release 1.5::
 
     SIGNOFF PASS romansh_vse: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -123,10 +123,11 @@ in release 1.5::
     SIGNOFF PASS romansh_vse-eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS romansh_vse_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS romansh_vse_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The run was stopped during the fast grade's sign-off, at the end of the session, so the fast
-and compact configurations, the own checks, the comparisons and the views of 3e33aa4 have no
-result of their own. Those of c072b31 above stand for them, since 3e33aa4 changes only the
+The run was stopped at 06:33 during the compact derivative's sign-off, at the end of the
+session, so the compact configuration, the own checks, the comparisons and the views of
+3e33aa4 have no result of their own. Those of c072b31 above stand for them, since 3e33aa4 changes only the
 ``bank_rules_bad`` target.
 
 ``signoff lock`` in the project passed (245 of 245 locked files equal, no pending row).

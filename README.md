@@ -22,9 +22,9 @@ Every configuration gave SIGNOFF PASS in `make signoff` from a clean checkout of
 c072b31, and the project's own checks, cycle comparisons and view checks passed there but for
 one bad-input target of the make file, `bank_rules_bad`, which commit 3e33aa4 mends and which
 then passed on that run's build (record [runs/scan_guards.rst](runs/scan_guards.rst)). A
-second whole run, of 3e33aa4, gave SIGNOFF PASS on the base, final, ECO, low-power and metal
-configurations and was stopped before the fast and compact ones. Since release 1.5 (7d94433)
-the RTL's assertions hold only while `scan_en` is 0, which changes no netlist: the seven
+second whole run, of 3e33aa4, gave SIGNOFF PASS on the base, final, ECO, low-power, metal and
+fast configurations and was stopped during the compact derivative's sign-off. Since release
+1.5 (7d94433) the RTL's assertions hold only while `scan_en` is 0, which changes no netlist: the seven
 synthesized netlists and DEFs of both runs are byte-equal to release 1.5's, and those are
 byte-equal to the runs named in the tables, so the figures hold. The commits after 3e33aa4
 change only documents and records. Timing through the SRAMs rests on their
