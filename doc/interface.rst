@@ -239,9 +239,9 @@ undefined.
 The two inputs have independent handshakes, but the block consumes them in lockstep, one
 pixel from each per step. Each input skid buffer holds two pixels, so one stream can run
 two pixels ahead of the other before its ready falls. While the block pads or flushes a
-row, while the other stream is being dropped and while the output is stalled, it takes no
-pixel from a skid buffer, so that buffer's ready falls once it holds two pixels. Ready is
-also low during the core reset.
+row, while the other stream is being dropped and while the datapath stands in an output
+stall, it takes no pixel from a skid buffer except to drop it, so that buffer's ready
+falls once it holds two pixels. Ready is also low during the core reset.
 
 Frames in and out
 -----------------
@@ -586,7 +586,7 @@ moved a pixel into the skid buffer, which has room for it. When ``out_ready`` re
 the head pixel is taken at that edge and the steps resume in the next cycle. A flush or a
 drain that was stopped resumes where it stopped. No pixel is lost or sent twice, and the
 output sequence is the same as without the stall. While the datapath stands, the input
-skid buffers fill and their ready outputs fall.
+skid buffers fill and their ready outputs fall, except that of a stream being dropped.
 
 Resets
 ------
