@@ -39,8 +39,8 @@ CI runs ``.ci/run``, which installs the Debian packages that are missing and the
 
 It took 20 min 11 s on commit dc77606 with nothing else running on the build machine (run
 release-1.5 in ``runs/runs.csv``). On da15d44, which adds the scan shift test of about 20
-seconds, it took 30 min 34 s beside a ``make signoff`` run (run scan-guards-a). It runs the
-following.
+seconds, it took 30 min 34 s beside a ``make signoff`` run (run scan-guards-a), and on
+cdc7974 25 min 42 s beside another (run scan-guards-c). It runs the following.
 
 .. list-table::
    :header-rows: 1

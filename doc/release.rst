@@ -571,9 +571,10 @@ signoff/romansh_vse_compact.toml --release`` gave SIGNOFF PASS (record
 ``runs/release_1_5.rst``). The closure runs are in ``runs/compact_derivative.rst``. After 7d94433
 the RTL's assertions hold only while ``scan_en`` is 0, which changes no netlist, and a scan
 shift test joins the project's own tests. ``make signoff`` from a clean checkout of commit
-c072b31 gave SIGNOFF PASS on all seven configurations again, with the same netlists and DEFs,
-and failed only on the ``bank_rules_bad`` target, which 3e33aa4 mends (record
-``runs/scan_guards.rst``).
+cdc7974 took 157 minutes and exited 0, with SIGNOFF PASS on all seven configurations again
+(30, 30, 31, 30, 31, 30 and 30 items, the lock judged), every own check, comparison and view
+check passed, and the same netlists and DEFs (run record *Assertion guards for scan
+shift*, run scan-guards-c).
 
 Open items
 ----------
@@ -597,4 +598,13 @@ for the compact derivative:
   compact checks). No random-traffic lock-step run of them was made.
 * Timing through the SRAMs rests on their typical-only view and is an estimate.
 * The limits of release 1.4.1 hold for the earlier configurations.
+
+One limit of the fast grade, there since its constraints were added (release 1.4), was seen
+in the synthesis messages of runs scan-guards-a, -b and -c. Its synthesis reads
+``constraints/fast/func.sdc`` with the folder of that file alone open to it, so the four
+shared files that it sources (derates, environment, register port, scan) are not read there,
+and synthesis reports 93 port bits, ``reg_rdata[3]`` among them, as untimed and builds their
+logic for area. Placement, repair, routing and the sign-off read all of them, and the fast
+grade's timing is closed on those. The other configurations read their files from one folder
+and are not affected. A change would give a new fast netlist and layout, and none was made.
 

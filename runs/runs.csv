@@ -52,3 +52,4 @@ compact-s1,cf2b821,whole sign-off of compact-d with --record,0.411,0,0.076,none,
 release-1.5,7d94433,make signoff from a clean checkout and --release on the compact configuration,0.411,0,0.076,none,0,451873,"SIGNOFF PASS on base, final, ECO, low-power, metal, fast and compact (30, 30, 31, 30, 31, 30, 30 items); own checks, pin-edges and bank-rule bad inputs, GDS comparison, five cycle comparisons and views pass; 147 min, exit 0; six DEFs byte-equal to release 1.4.1, compact to compact-s1; --release on the compact configuration SIGNOFF PASS; CI 22 min 23 s on 7d94433 beside the release run, 20 min 11 s on dc77606 alone"
 scan-guards-a,c072b31,make signoff from a clean checkout,0.411,0,0.076,none,0,451873,"figures of the compact configuration; SIGNOFF PASS on base, final, ECO, low-power, metal, fast and compact (29, 29, 30, 29, 30, 29, 29 items; lock not applicable, no lock folder beside the clone); seven netlists and DEFs byte-equal to release 1.5; own checks, GDS comparison, pin edges, five cycle comparisons and views pass; exit 2 on bank_rules_bad (its copies kept the line memory's assertions), mended in 3e33aa4 and passed on this build; 186 min with CI beside it for 31 min"
 scan-guards-b,3e33aa4,make signoff from a clean checkout (stopped during the compact derivative's sign-off),,,,,,,"SIGNOFF PASS on base, final, ECO, low-power, metal and fast (30, 30, 31, 30, 31, 30 items, lock judged); seven netlists and DEFs byte-equal to release 1.5; stopped at 06:33, the end of the session, before the compact verdict, own checks, comparisons and views"
+scan-guards-c,cdc7974,make signoff from a clean checkout,0.411,0,0.076,none,0,451873,"figures of the compact configuration; exit 0; SIGNOFF PASS on base, final, ECO, low-power, metal, fast and compact (30, 30, 31, 30, 31, 30, 30 items, lock judged); seven netlists and DEFs byte-equal to release 1.5; own checks, GDS comparison, pin edges, bank_rules_bad, five cycle comparisons and views pass; 157 min with CI on cdc7974 beside it for 26 min"

@@ -62,8 +62,9 @@ fast 7b63be0e2d3817f3, compact 112b7b01db7dd928.
 Sign-off
 --------
 
-``make signoff`` ran twice from a fresh clone with an empty ``build/`` folder, on this
-machine, with every thread count as the scripts pin it.
+``make signoff`` ran three times from a fresh clone with an empty ``build/`` folder, on this
+machine, with every thread count as the scripts pin it. Run scan-guards-c is the one that
+exited 0.
 
 Run scan-guards-a, on commit c072b31 (00:57 to 04:03, 186 minutes, with CI on da15d44
 sharing the machine from 01:56 to 02:27), rebuilt every configuration. Each synthesized
@@ -130,16 +131,38 @@ session, so the compact configuration, the own checks, the comparisons and the v
 3e33aa4 have no result of their own. Those of c072b31 above stand for them, since 3e33aa4 changes only the
 ``bank_rules_bad`` target.
 
+Run scan-guards-c, on commit cdc7974 (08:27 to 11:04 on 2026-12-27, 157 minutes, with CI on
+the same commit sharing the machine from 08:28 to 08:54), with the lock folder beside the
+clone, exited 0. The seven netlists and DEFs came out byte-equal again (the hashes above), and
+every configuration gave SIGNOFF PASS with the lock item judged::
+
+    SIGNOFF PASS romansh_vse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse-final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS romansh_vse_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks passed with the same insertion delays at ss (3.137, 3.294, 3.299, 3.410,
+3.413, 3.381 and 3.235 ns), as did the GDS comparison below mcon ("33 of 33 alike"),
+``bank_rules_bad`` ("the bank rules at the macro's pins fire on both bad copies, as they
+should"), the five cycle comparisons (low-power against ECO 12 of 12 runs alike, ECO against
+final 11 of 11, metal against low-power 12 of 12, fast against metal 12 of 12, compact against
+metal 12 of 12) and the view checks (13 summaries, each with 0 failed). The
+compact derivative's release bars (``signoff run signoff/romansh_vse_compact.toml --release``)
+are not part of ``make signoff`` and were not run again.
+
 ``signoff lock`` in the project passed (245 of 245 locked files equal, no pending row).
 
 CI
 --
 
 CI (``make ci`` through ``.ci/run`` from a clean clone with an empty ``HOME``) passed on
-da15d44 in 30 minutes 34 seconds, beside run scan-guards-a. It now holds ``shift_inputs`` and
-``shift_inputs_bad``, about 20 seconds together. Commit 3e33aa4 changes only a target that
-CI does not run, and the later commits only documents and records. CI was not run alone on
-them.
+da15d44 in 30 minutes 34 seconds, beside run scan-guards-a, and on cdc7974 in 25 minutes 42
+seconds, beside run scan-guards-c. It now holds ``shift_inputs`` and ``shift_inputs_bad``,
+about 20 seconds together. CI was not run alone, and not on the commits of records after
+cdc7974.
 
 What was not checked
 --------------------
@@ -155,6 +178,10 @@ What was not checked
 * The shift runs on RTL. Scan flops, the chains' contents and a netlist shift are covered by
   the own scan shift check of each routed netlist, not by this test.
 * One case, one shift point and 400 edges, with ``out_ready`` high during both plays.
+* The fast grade's synthesis does not read the shared constraint files that its functional
+  constraints source (*Romansh-VSE releases 1.0 to 1.5*, release 1.5, "Open items"). Its
+  synthesized netlist is the same as before the guards, and its layout and sign-off read
+  every file.
 * The main testbench has no time unit. Where no file before it sets one, as in
   ``compact_assertions_bad``, the simulator rounds its delays to 1 ns, so ``clk`` runs at
   14 ns there while the bench prints 13.333 ns. The sign-off command runs the bench in its own

@@ -18,17 +18,17 @@ The final revision as routed in run route-a4 (commit 6524956), in the outline th
 
 ## Status
 
-Every configuration gave SIGNOFF PASS in `make signoff` from a clean checkout of commit
-c072b31, and the project's own checks, cycle comparisons and view checks passed there but for
-one bad-input target of the make file, `bank_rules_bad`, which commit 3e33aa4 mends and which
-then passed on that run's build (record [runs/scan_guards.rst](runs/scan_guards.rst)). A
-second whole run, of 3e33aa4, gave SIGNOFF PASS on the base, final, ECO, low-power, metal and
-fast configurations and was stopped during the compact derivative's sign-off. Since release
-1.5 (7d94433) the RTL's assertions hold only while `scan_en` is 0, which changes no netlist: the seven
-synthesized netlists and DEFs of both runs are byte-equal to release 1.5's, and those are
-byte-equal to the runs named in the tables, so the figures hold. The commits after 3e33aa4
-change only documents and records. Timing through the SRAMs rests on their
-typical-only view and is an estimate. The open items and thin margins of each release are
+Every configuration is signed off. `make signoff` from a clean checkout of commit cdc7974
+(run scan-guards-c, 157 minutes) exited 0: SIGNOFF PASS on the base, final, ECO, low-power,
+metal, fast and compact configurations with the lock judged, and the project's own checks,
+cycle comparisons and view checks passed (record [runs/scan_guards.rst](runs/scan_guards.rst)).
+Since release 1.5 (7d94433) the RTL's assertions hold only while `scan_en` is 0, which changes
+no netlist: the seven synthesized netlists and DEFs of that run are byte-equal to release
+1.5's, and those are byte-equal to the runs named in the tables, so the figures hold. Timing
+through the SRAMs rests on their typical-only view and is an estimate. The fast grade's
+synthesis reads its own constraint files but not the shared ones they source, while its
+layout and sign-off read them all (*Romansh-VSE releases 1.0 to 1.5*, release 1.5, "Open
+items"). The open items and thin margins of each release are
 listed in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
